@@ -1,0 +1,37 @@
+{
+  "top": "mre_slice",
+  "files": [
+    "rtl/mre_pkg.sv",
+    "rtl/mre_sync.sv",
+    "rtl/mre_clock_gate.sv",
+    "rtl/mre_ram_256x128.sv",
+    "rtl/mre_ram_256x64.sv",
+    "rtl/mre_rf_128x64.sv",
+    "rtl/mre_free_map.sv",
+    "rtl/mre_queue_manager.sv",
+    "rtl/mre_link_arbiter.sv",
+    "rtl/mre_egress_scheduler.sv",
+    "rtl/mre_ingress.sv",
+    "rtl/mre_tree_table.sv",
+    "rtl/mre_cell_buffer.sv",
+    "rtl/mre_egress.sv",
+    "rtl/mre_apb_bridge.sv",
+    "rtl/mre_registers.sv",
+    "rtl/mre_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": true}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "tb/mre_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mre_slice_func.sdc", "constraints/mre_slice_shift.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": ["A Multicast FCFS Output Queued Switch without Speedup"]}
+}
