@@ -1,0 +1,130 @@
+mre_slice design review
+=======================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases
+through it and recomputing its budgets. Each finding below is a fault shown with its failing case.
+A serious finding breaks the function or a target, and a minor one leaves a figure or rule of the
+plan wrong or unstated. Every fix is in the specification, and each finding has the test or run
+that covers it. A later change to the architecture is reviewed in the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - The buffer is full and both ports wait when one slot is released. Writer 0 takes the lowest
+       free slot and writer 1 the highest, which is the same slot, so two cells are written into it
+       and it is later released twice.
+     - Writer 1 searches with writer 0's slot masked out, and a single free slot goes to the writers
+       in turn.
+     - Testbench run ``full_buffer``, with both ports waiting, slots released one at a time and every
+       copy compared with its cell. ``model/cell_life.m`` asserts that no slot is owned twice.
+   * - DR-2
+     - serious
+     - Lookup drops and disabled-link drops start no read, so their slots never return. With link 6
+       disabled at fanout one, all 256 slots are lost in about 4,100 cycles and both ports stall.
+     - Three release sources (the last read, an ingress drop after the beats are written, a head
+       drop with no read in progress), all accepted in one cycle.
+     - Testbench run ``link_disable``, with a link disabled for 10,000 cycles of traffic and the free
+       count back at 256 after draining. Testbench run ``table``, with 1,000 cells that meet table
+       errors and the same check. ``model/cell_life.m`` asserts that no slot is lost.
+   * - DR-3
+     - serious
+     - A synchronous reset does not reach registers behind closed unit clock gates, which hold 90% of
+       the flip-flops. At power-up ``egrN_valid`` can be unknown, and a core reset of a quiet slice
+       leaves the ingress enabled and the counters uncleared.
+     - Every clock gate is open while the core reset is asserted, the reset register tree runs on the
+       ungated clock, and the reset is held at least four cycles.
+     - The four-state reset simulation, in which no control output is unknown after reset. Testbench
+       run ``core_reset``, with a reset of the idle, gated slice followed by register reads.
+   * - DR-4
+     - serious
+     - A core reset alone clears link credits that the transmit queues never return, so a link can
+       stay without credit for good and its pair queues fill the buffer. A copy cut by the reset
+       leaves a fragment downstream.
+     - Credits reset to 0 and ``crd_return`` is ignored during the reset. The integration notes
+       require the transmit queues to be reset with the slice and to return their full depth
+       afterwards.
+     - Testbench run ``core_reset``, with a reset in mid-traffic during which the testbench's
+       transmit-queue model resets with the slice, after which traffic to every link resumes with no
+       credit lost or gained.
+   * - DR-5
+     - serious
+     - A short core reset during an APB table write clears the index, and the request, still high,
+       is carried out again after the reset at index 0, which corrupts group 0. The bridge can miss
+       a reset pulse of 3 ns, and an access just after a reset has no defined outcome.
+     - The core side leaves reset waiting for the request to fall and answers a request that is
+       already high with an error and no effect. A synchronized core-ready flag, low until three
+       ``apb_pclk`` cycles after the reset, refuses every access in that window with
+       ``apb_pslverr``. The core holds its reset indication until the bridge has seen it.
+     - Testbench run ``core_reset``, with a four-cycle reset in the middle of a table write and the
+       whole table read back. Testbench runs ``core_reset`` and ``apb_reset``, each with an access in
+       the first ``apb_pclk`` cycle after the reset ends and its outcome checked.
+   * - DR-6
+     - serious
+     - After a pair cell's first grant its head waits for the second link, which delays the first
+       link's later cells in that queue, so the links do not emulate an output-queued switch.
+     - The specification states the required order, the oldest head among the queues that still
+       owe the link, one head for each queue. The reference model follows that order.
+     - Testbench run ``order``, with mixed single and pair traffic checked against the reference
+       model. ``model/queue_pipeline.m``.
+   * - DR-7
+     - serious
+     - Utilization sized from the synthesized area reads 54 to 59% once scan, taps, the clock tree
+       and repair are added.
+     - Utilization is 52%, within one point, on the routed design, and the outline is derived from
+       the first placed run with that growth added.
+     - The CI floorplan check on the placed design, and the project's utilization check on the
+       routed design.
+   * - DR-8
+     - serious
+     - With the read buses passing through the channels, the cut between bank pairs 1 and 2 needs
+       1,024 horizontal nets over the macros, where M6 alone offers about 980 usable tracks.
+     - The write buses cross the macro row on M6 (512 nets). Each bank pair's read data leaves down
+       its own channel to the read selection at the east end of the south band.
+     - Global route of the first placed run with no overflow, and its congestion map kept with the
+       run record.
+   * - DR-9
+     - minor
+     - The latency table's minimum of 11 cycles cannot be reached, because a lone cell always waits
+       one cycle for a reader, and wake-up from standby was not counted.
+     - The table gives 12 to 15 cycles, and each gate is enabled one cycle ahead so that wake-up
+       costs nothing. The read data register in the channels makes the built path 13 to 16 cycles.
+     - Testbench run ``latency``, figure ``lone_cell_latency_cycles``, the worst over both ports and
+       every phase, each cell after an idle period.
+   * - DR-10
+     - minor
+     - A stamp taken at beat 0 lets a later cell that aligned faster enter a queue ahead of an
+       earlier one.
+     - The stamp is taken in the cycle in which beat 3 is accepted, so queue order equals stamp
+       order.
+     - An assertion in ``model/queue_pipeline.m`` and in every testbench run that each queue is in
+       stamp order.
+   * - DR-11
+     - minor
+     - The freshness rule limits one link to a grant every six cycles, so 460.8 Gb/s needs at least
+       three loaded links, and the throughput figures need a stated workload.
+     - The workloads are stated. Egress is measured with mixed fanout over all eight links, and
+       ingress with fanout one spread over the eight links.
+     - Testbench runs ``workload`` (figure ``egress_gbps``) and ``fanout_one`` (figure
+       ``ingress_gbps``).
+   * - DR-12
+     - minor
+     - A CRC mismatch or an ``sop`` in mid-cell had no drop action, so a corrupted header could be
+       copied to the wrong links, or two cells spliced into one slot.
+     - CRC, reserved-bit and framing errors drop and count the cell and return its slot, and the
+       port takes the next cell from the next ``sop``.
+     - Testbench run ``errors``, with each kind of error in mid-traffic and the counters read back.
+   * - DR-13
+     - minor
+     - The stamp width moves the cell count by only about 2%, so it cannot bring a size estimate
+       that is further off any nearer.
+     - W is set between 14 and 18 toward 48,000 cells, and the planned size is then corrected to the
+       synthesized count, with no logic added or removed.
+     - The record of the first synthesis in ``runs/``, with the chosen W.
