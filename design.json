@@ -11,6 +11,7 @@
     "rtl/mre_queue_manager.sv",
     "rtl/mre_link_arbiter.sv",
     "rtl/mre_egress_scheduler.sv",
+    "rtl/mre_control_core.sv",
     "rtl/mre_ingress.sv",
     "rtl/mre_tree_table.sv",
     "rtl/mre_cell_buffer.sv",
@@ -21,17 +22,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "tb/mre_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mre_slice_func.sdc", "constraints/mre_slice_shift.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mre_slice_func.sdc",
+      "constraints/mre_slice_shift.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["A Multicast FCFS Output Queued Switch without Speedup"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Multicast FCFS Output Queued Switch without Speedup"
+    ]
+  }
 }
