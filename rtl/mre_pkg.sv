@@ -1,7 +1,7 @@
 package mre_pkg;
 
   // sizes
-  localparam int STAMP_WIDTH = 16;
+  localparam int STAMP_WIDTH = 18;
   localparam int NUM_LINKS = 8;
   localparam int NUM_SETS = 36;
   localparam int NUM_SLOTS = 256;
