@@ -57,8 +57,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/mre_slice_func.sdc",
-      "constraints/mre_slice_shift.sdc"
+      "constraints/mre_slice_func.sdc"
     ]
   },
   "goal": null,
