@@ -5,6 +5,8 @@ EQCHECK ?= eqcheck
 PYTHON ?= python3
 TOOL_THREADS ?= 4
 EQCHECK_WALL_S ?= 3600
+EQCHECK_PLACE_WALL_S ?= 300
+export OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 SDC_HELPER_DIR ?= /opt/signoff
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -12,6 +14,7 @@ BUILD ?= build
 KIT_DIR = $(BUILD)/kit
 SYNTH_DIR = $(BUILD)/synth
 EQCHECK_DIR = $(BUILD)/eqcheck
+EQCHECK_PLACE_DIR = $(BUILD)/eqcheck_place
 
 TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -19,7 +22,7 @@ RESETS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json"));
 RESET_LEVELS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(", ".join(r["port"] + (": 0" if r["active"] == "low" else ": 1") for r in [d["reset"]] + (d.get("more_resets") or [])))')
 SYNTH_SDC = constraints/$(TOP)_func.sdc
 
-.PHONY: kit synth eqcheck
+.PHONY: kit synth equiv equiv-place equiv-place-bad tools-present
 
 kit: $(KIT_DIR)/kit.mk
 
@@ -41,17 +44,57 @@ empty :=
 space := $(empty) $(empty)
 EQCHECK_LIBS = $(realpath $(sort $(wildcard $(KIT_DIR)/asap7sc7p5t_*_SS_aged.lib*)) $(wildcard $(KIT_DIR)/fake*.lib))
 
-# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs below it
-eqcheck: $(SYNTH_DIR)/$(TOP).v tools/eqcheck.yaml
+# reference from the RTL, job file and check, in folder $(1) with the netlist already in $(1)/in
+# and $(2) added to the reference. eqcheck refuses paths through links and inputs in its own
+# folder, so it runs in the real folder with inputs below it.
+define run_eqcheck
+	cp -r $(SYNTH_DIR)/stages $(1)/in/
+	$(GATESYN) ref --top $(TOP) --threads $(TOOL_THREADS) $(addprefix --lib ,$(EQCHECK_LIBS)) $(2) \
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	  || { tail -40 $(1)/ref.log; exit 1; }
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@WALL@|$(3)|' -e 's|@THREADS@|$(TOOL_THREADS)|' -e 's|@RESET@|$(RESET_LEVELS)|' \
+	  -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQCHECK_LIBS),'$(lib)'))|" \
+	  tools/eqcheck.yaml > $(1)/job.yaml
+	cd -P $(1) && { start=$$(date +%s); $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -20 eqcheck.log; echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; echo $$status > exit_code; }
+endef
+
+equiv: $(SYNTH_DIR)/$(TOP).v tools/eqcheck.yaml
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	cp $(SYNTH_DIR)/$(TOP).v $(EQCHECK_DIR)/in/
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/
-	$(GATESYN) ref --top $(TOP) --threads $(TOOL_THREADS) $(addprefix --lib ,$(EQCHECK_LIBS)) \
-	  --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
-	  || { tail -40 $(EQCHECK_DIR)/ref.log; exit 1; }
-	sed -e 's|@TOP@|$(TOP)|g' -e 's|@WALL@|$(EQCHECK_WALL_S)|' -e 's|@THREADS@|$(TOOL_THREADS)|' -e 's|@RESET@|$(RESET_LEVELS)|' \
-	  -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQCHECK_LIBS),'$(lib)'))|" \
-	  tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
-	cd -P $(EQCHECK_DIR) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	  tail -20 eqcheck.log; echo "eqcheck exit $$status"; test $$status -eq 0; }
+	$(call run_eqcheck,$(EQCHECK_DIR),,$(EQCHECK_WALL_S))
+	test "$$(cat $(EQCHECK_DIR)/exit_code)" -eq 0
+
+# the placed netlist has the stitched scan chains, whose outputs the RTL ties low, so both sides
+# lose scan_out and the check runs with scan_en held at 0
+PLACE_NETLIST = $(FLOW_BUILD)/$(TOP)_place.v
+SCAN_OUTPUTS = scan_out
+
+equiv-place: place_netlist tools/eqcheck.yaml
+	rm -rf $(EQCHECK_PLACE_DIR)
+	mkdir -p $(EQCHECK_PLACE_DIR)/in
+	$(PYTHON) tools/remove_ports.py $(PLACE_NETLIST) $(EQCHECK_PLACE_DIR)/in/$(TOP).v --top $(TOP) $(addprefix --port ,$(SCAN_OUTPUTS))
+	$(call run_eqcheck,$(EQCHECK_PLACE_DIR),$(addprefix --remove-port ,$(SCAN_OUTPUTS)),$(EQCHECK_PLACE_WALL_S))
+	test "$$(cat $(EQCHECK_PLACE_DIR)/exit_code)" -eq 0
+
+# the same check must find a difference in a copy of the placed netlist whose apb_pready is held
+# high, which the RTL clears in reset. A change deep in the logic can end without an answer.
+equiv-place-bad: place_netlist tools/eqcheck.yaml
+	rm -rf $(EQCHECK_PLACE_DIR)_bad
+	mkdir -p $(EQCHECK_PLACE_DIR)_bad/in
+	sed -e 's/\.Y(apb_pready)/.Y(apb_pready_cut)/' -e 's/^ output apb_pready;$$/&\n wire apb_pready_cut;/' \
+	  -e "s/^endmodule$$/ assign apb_pready = 1'b1;\n&/" $(PLACE_NETLIST) > $(EQCHECK_PLACE_DIR)_bad/changed.v
+	grep -q '(apb_pready_cut)' $(EQCHECK_PLACE_DIR)_bad/changed.v
+	$(PYTHON) tools/remove_ports.py $(EQCHECK_PLACE_DIR)_bad/changed.v $(EQCHECK_PLACE_DIR)_bad/in/$(TOP).v --top $(TOP) \
+	  $(addprefix --port ,$(SCAN_OUTPUTS))
+	$(call run_eqcheck,$(EQCHECK_PLACE_DIR)_bad,$(addprefix --remove-port ,$(SCAN_OUTPUTS)),$(EQCHECK_PLACE_WALL_S))
+	test "$$(cat $(EQCHECK_PLACE_DIR)_bad/exit_code)" -eq 1
+	@echo "eqcheck finds the changed port as expected"
+
+# the tools that the flow and the checks call
+TOOLS_NEEDED = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) signoff verilator openroad klayout
+
+tools-present:
+	@missing=0; for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; done; \
+	test $$missing -eq 0
