@@ -1,0 +1,46 @@
+# mre_slice: rebuilds every result from the committed files
+# The tool settings and their commands are in tools/tools.mk.
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/mre_slice.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: help ci ci-function ci-early signoff clean
+
+help:
+	@echo "make ci        the checks that run on every landing"
+	@echo "make synth     synthesis into build/synth"
+	@echo "make groute    floorplan, placement and global route into build/flow"
+	@echo "make signoff   every stage and the whole sign-off"
+	@echo "make model     the Murphi models (not in CI)"
+
+# function: lock, design description and bench on the RTL
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci_function
+
+# constraints and taps of the placed design in every mode and corner
+ci-early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/mre_slice_place.def --out build/signoff/ci_early
+
+CI_STEPS = ci-function synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad
+
+# every step runs, and the closing line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf build/*

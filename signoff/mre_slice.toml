@@ -1,0 +1,51 @@
+include = "signoff/mre_slice.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/mre_slice.v"
+def = "build/flow/mre_slice_final.def"
+gds = "build/flow/mre_slice_final.gds"
+
+# the aged slow corner takes the tightened libraries; TT and FF take the kit's own in the flavours used
+[[corner]]
+name = "SS_aged"
+lib = ["build/kit/asap7sc7p5t_*_LVT_SS_aged.lib*", "build/kit/asap7sc7p5t_*_SLVT_SS_aged.lib*",
+       "build/kit/asap7sc7p5t_*_RVT_SS_aged.lib*"]
+
+[[corner]]
+name = "TT"
+
+[[corner]]
+name = "FF"
+
+# the macros have one typical view, with their inputs limited to 90 ps; the kit's register-file model has other pins
+[[macro]]
+name = "fakeram_256x128"
+lib = "build/kit/fakeram_256x128.lib"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+lib = "build/kit/fakeram_256x64.lib"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lib = "build/kit/fakeregfile_128x64.lib"
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_slice_shift.sdc"]
+
+# scan chains are stitched by placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped after the floorplan and stitched after global placement"
