@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/back.mk
 include model/model.mk
 
 SIGNOFF ?= signoff

@@ -3,6 +3,9 @@ WRITE_STAGE = FLOW_RESULTS=$(ORFS_RESULTS) FLOW_BUILD=$(FLOW_BUILD) $(ROUTER_RUN
 
 .PHONY: cts route_global route final
 
+# made by the placement target
+$(ORFS_RESULTS)/3_place.odb: ;
+
 # clock tree, with timing repair against the built tree
 cts: place $(FLOW_BUILD)/mre_slice_cts.odb
 
@@ -15,14 +18,14 @@ $(FLOW_BUILD)/mre_slice_cts.odb: $(ORFS_RESULTS)/3_place.odb $(BACK_FLOW)/cts.tc
 # global route and its timing repair, judged before the detailed route starts
 route_global: cts $(FLOW_BUILD)/mre_slice_grt.odb
 
-$(FLOW_BUILD)/mre_slice_grt.odb: $(FLOW_BUILD)/mre_slice_cts.odb $(BACK_FLOW)/route.tcl $(BACK_FLOW)/stage_report.tcl
+$(FLOW_BUILD)/mre_slice_grt.odb: $(FLOW_BUILD)/mre_slice_cts.odb $(BACK_FLOW)/route.tcl $(BACK_FLOW)/route_post.tcl $(BACK_FLOW)/stage_report.tcl
 	rm -f $(ORFS_RESULTS)/5_*
 	$(ORFS_MAKE) do-5_1_grt
 	FLOW_STAGE=grt FLOW_STAGE_DB=5_1_grt.odb $(WRITE_STAGE)
 
 route: route_global $(FLOW_BUILD)/mre_slice_route.odb
 
-$(FLOW_BUILD)/mre_slice_route.odb: $(FLOW_BUILD)/mre_slice_grt.odb
+$(FLOW_BUILD)/mre_slice_route.odb: $(FLOW_BUILD)/mre_slice_grt.odb $(BACK_FLOW)/routed.tcl
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
 	$(ORFS_MAKE) route
 	FLOW_STAGE=route FLOW_STAGE_DB=5_route.odb $(WRITE_STAGE)
@@ -30,7 +33,7 @@ $(FLOW_BUILD)/mre_slice_route.odb: $(FLOW_BUILD)/mre_slice_grt.odb
 # fill, extraction, final report and the merged GDS
 final: route $(FLOW_BUILD)/mre_slice_final.def
 
-$(FLOW_BUILD)/mre_slice_final.def: $(FLOW_BUILD)/mre_slice_route.odb $(BACK_FLOW)/final.tcl $(BACK_FLOW)/stage_report.tcl
+$(FLOW_BUILD)/mre_slice_final.def: $(FLOW_BUILD)/mre_slice_route.odb $(BACK_FLOW)/stage_report.tcl
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) finish
 	cp $(ORFS_RESULTS)/6_final.odb $(FLOW_BUILD)/mre_slice_final.odb

@@ -1,5 +1,7 @@
 # clock tree
-# timing repair waits for the hook, which first reads the constraints again against the built tree
+# timing repair waits for the hook, which first reads the constraints again against the built tree.
+# The skew bound leaves 20 ps of the 80 ps limit to routing, and leaves of 24 registers keep the
+# slew in the narrow channels of the cell buffer.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
@@ -11,18 +13,17 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export MACRO_CLOCK_LEAD = 20
 
 # timing repair
-# the fast corner reads hold a few ps better in the flow than in sign-off
+# hold moves by about 8 ps from global routes to extracted wires, so repair aims 15 ps past it
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
-# the netlist is made for the clock, so repair keeps its logic and the equivalence check stays short
+# sizing and buffers only, so that the layout keeps the logic of the synthesized netlist
 export SKIP_PIN_SWAP = 1
 export SKIP_GATE_CLONING = 1
 export SKIP_REPORT_METRICS = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/stage_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed.tcl
 
 # finishing
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/stage_report.tcl

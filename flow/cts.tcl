@@ -41,6 +41,9 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
       lappend ys $y
     }
   }
+  if {![llength $xs]} {
+    continue
+  }
   if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < $wide_x
       && [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < $wide_y} {
     continue
@@ -58,10 +61,14 @@ if {$moved} {
 # registers, and hold repair could not fill that gap. The pins are cut here and joined to the
 # register tree after it is built.
 set ::macro_clock_pins {}
+set macros 0
+set clocked 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  incr macros
+  set found [llength $::macro_clock_pins]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal]} {
@@ -74,8 +81,11 @@ foreach inst [$block getInsts] {
     lappend ::macro_clock_pins [list $iterm [$net getName]]
     $iterm disconnect
   }
+  if {[llength $::macro_clock_pins] > $found} {
+    incr clocked
+  }
 }
-utl::info FLW 961 "[llength $::macro_clock_pins] macro clock pins taken off the tree"
-if {[llength $::macro_clock_pins] < 14} {
-  utl::error FLW 962 "found only [llength $::macro_clock_pins] macro clock pins"
+utl::info FLW 961 "[llength $::macro_clock_pins] clock pins of $macros macros taken off the tree"
+if {$clocked != $macros} {
+  utl::error FLW 962 "[expr {$macros - $clocked}] of $macros macros have no clock pin on a clock net"
 }

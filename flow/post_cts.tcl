@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
 # late arrival of the rising clock edge at a pin, worst over the corners
 proc rising_arrival {name} {
   set pin [sta::find_pin $name]
@@ -58,7 +59,7 @@ proc tree_nets {root} {
 # macro inputs their hold. The 25 fF of a macro clock pin would spoil the slew of a tree net.
 estimate_parasitics -placement
 set lead $::env(MACRO_CLOCK_LEAD)
-set reach [expr {80.0 * $dbu}]
+set reach 80.0
 set feed_reach 60.0
 set cost_per_um 0.5
 set buffer_delay 80.0
@@ -92,7 +93,7 @@ foreach entry $::macro_clock_pins {
   set nearby {}
   foreach register $registers {
     lassign $register x y arrival
-    if {abs($x - $pin_x) + abs($y - $pin_y) < $reach} {
+    if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) < $reach} {
       lappend nearby $arrival
     }
   }
@@ -154,18 +155,18 @@ foreach entry $::macro_clock_pins {
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
 
   # macros close together share a tap, which keeps the load on weak clock gates low
-  set shared ""
+  set common_tap ""
   if {[dict exists $taps [$net getName]]} {
     foreach tap [dict get $taps [$net getName]] {
       lassign $tap tap_net tap_x tap_y
       if {abs($tap_x - [lindex $location 0]) + abs($tap_y - [lindex $location 1]) <= $share_reach} {
-        set shared $tap_net
+        set common_tap $tap_net
         break
       }
     }
   }
-  if {$shared ne ""} {
-    $iterm connect [$block findNet $shared]
+  if {$common_tap ne ""} {
+    $iterm connect [$block findNet $common_tap]
     set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [list [sta::find_pin $pin_name]] \
       -location $location -buffer_name macro_clock_$index -net_name macro_clock_$index]
   } else {
@@ -195,6 +196,13 @@ foreach entry $::macro_clock_pins {
     $pin_name [$net getName] $distance $stages $reached $around]
 }
 
+# the router and the reports take the new nets as clock nets
+foreach net [$block getNets] {
+  if {[string match macro_clock_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+
 # constraints against the built tree
 # port delays now count from the mean arrival at the registers
 set ::clock_tree_built 1
@@ -203,8 +211,11 @@ set_propagated_clock [all_clocks]
 source $::env(CLOCK_LAYERS_TCL)
 estimate_parasitics -placement
 
-# scan_en is held by case analysis, and its buffer tree is kept in repair only with -case_ports
-repair_design -case_ports
+# scan_en is held at 0 in this mode, so the timer sees no slew on its buffer tree, which shift
+# mode switches. The hold is lifted while the tree is repaired.
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
