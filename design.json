@@ -45,7 +45,30 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "mre_slice_tb",
+    "files": [
+      "tb/mre_ref_model.sv",
+      "tb/mre_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=fanout_one",
+      "+test=latency",
+      "+test=idle",
+      "+test=table",
+      "+test=errors",
+      "+test=full_buffer",
+      "+test=link_disable",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=order"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/mre_ref_model.sv",
   "macros": [
