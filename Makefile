@@ -8,6 +8,9 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/back.mk
 include model/model.mk
+include flow/views.mk
+include flow/signoff.mk
+-include scripts/own.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/mre_slice.toml

@@ -1,0 +1,21 @@
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
+SIGNOFF_STAGES = kit synth groute final views
+SIGNOFF_FRESH = $(KIT_DIR) $(SYNTH_DIR) $(FLOW_BUILD) $(VIEWS_DIR)
+
+.PHONY: signoff
+
+# every stage is rebuilt in order, since each reads the last one's files. The project's own checks
+# run whatever the sign-off command says, so that one run shows every miss.
+signoff:
+	rm -rf $(SIGNOFF_FRESH)
+	for stage in $(SIGNOFF_STAGES); do \
+	  echo "== signoff stage $$stage"; \
+	  $(MAKE) --no-print-directory $$stage || exit 1; \
+	done
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
+	$(MAKE) --no-print-directory own || status=1; \
+	exit $$status
