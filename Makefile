@@ -26,7 +26,7 @@ help:
 	@echo "make model     the Murphi models (not in CI)"
 
 # function: lock, design description and bench on the RTL
-ci-function:
+ci-function: kit
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci_function
 
 # constraints and taps of the placed design in every mode and corner
