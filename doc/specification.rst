@@ -376,39 +376,29 @@ The testbench measures ``lone_cell_latency_cycles`` from the cycle in which beat
 presented to the cycle in which the copy's beat 0 is valid. The figure is the worst over both ports
 and every phase, each cell arriving after an idle period.
 
-Measured cycle numbers
-~~~~~~~~~~~~~~~~~~~~~~
+Measured latency
+~~~~~~~~~~~~~~~~
 
-The measured column holds the RTL's cycle numbers from the testbench run ``latency``, counted like
-the table above.
+The steps above are the RTL's own cycle numbers, the same for both ports, with port 1 two phases later.
+The testbench run ``latency`` sends 32 lone cells after idle periods, on both ports, at offsets 0 to 7
+and as single and pair cells, and measures ``lone_cell_latency_cycles`` from the cycle in which beat 0 is
+first presented to the cycle in which the copy's beat 0 is valid.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - specified
-     - measured, port 0
-     - measured, port 1
-   * - beat 0 accepted (a)
-     - 0 to 3
-     -
-     -
-   * - ``enq_valid``
-     - a + 4
-     -
-     -
-   * - ``rd_start``
-     - a + 9
-     -
-     -
-   * - beat 0 valid at the egress
-     - a + 13
-     -
-     -
-   * - ``lone_cell_latency_cycles``, worst
+   * - phase of first presentation, relative to the port's beat-0 phase
+     - cycles
+   * - in phase
+     - 13
+   * - one later
      - 16
-     -
-     -
+   * - two later
+     - 15
+   * - three later
+     - 14
+   * - worst, run ``latency``
+     - 16, against the bound of 20
 
 Queues, stamps and arbitration
 ------------------------------
