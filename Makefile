@@ -10,7 +10,7 @@ include flow/back.mk
 include model/model.mk
 include flow/views.mk
 include flow/signoff.mk
--include scripts/own.mk
+include scripts/own.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/mre_slice.toml

@@ -17,5 +17,5 @@ signoff:
 	done
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
-	$(MAKE) --no-print-directory own || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status

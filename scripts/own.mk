@@ -1,0 +1,146 @@
+# the project's own checks of the routed design, beside the sign-off command
+include tools/own.mk
+
+OWN_BUILD = build/own
+OWN_CASES = tests/cases
+OWN_THREADS ?= 4
+OWN_STA ?= openroad
+OWN_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OWN_STA) -no_init -threads $(OWN_THREADS) -exit
+OWN_FINAL = build/flow/mre_slice_final
+OWN_SDC = constraints/mre_slice_func.sdc
+OWN_MODELS = models/icg_asap7.v models/fakeram_256x128.v models/fakeram_256x64.v models/fakeregfile_128x64.v
+OWN_CHECKS = own_scan_shift own_xcheck own_clock_report own_gating_power own_slvt_share own_outline
+OWN_KIT = $(KIT_DIR)/kit.mk
+
+.PHONY: own_checks own_checks_bad $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS))
+
+# the kit's library lists, read once the kit is built
+kit_list = $(shell sed -n 's/^$(1) = //p' $(OWN_KIT))
+
+# a check's log must end with FAIL and hold each line of the case's expected.txt at a line start
+define expect_failure
+	@test "$$(tail -1 $(1))" = FAIL || { echo "$(1) does not end with FAIL"; exit 1; }
+	@while IFS= read -r line; do grep -qF -- "$$line" $(1) || { echo "not reported: $$line"; exit 1; }; done < $(2)
+	@echo "$(notdir $(basename $(1))) fails on its bad case as expected"
+endef
+
+# cell models from the kit's Liberty, with the project's own clock gate model kept
+$(OWN_BUILD)/cells.v: scripts/cell_models.py $(OWN_KIT)
+	mkdir -p $(OWN_BUILD)
+	$(PYTHON) scripts/cell_models.py $@ $(call kit_list,KIT_TT_LVT_LIBS) $(call kit_list,KIT_TT_SLVT_LIBS) \
+	  $(call kit_list,KIT_TT_RVT_LIBS) --have $(OWN_MODELS)
+
+$(OWN_BUILD)/mre_slice_final.spef: $(OWN_FINAL).def scripts/extract_spef.tcl scripts/read_final.tcl
+	mkdir -p $(OWN_BUILD)
+	OWN_DEF=$(OWN_FINAL).def OWN_SPEF=$@ $(OWN_RUN) scripts/extract_spef.tcl > $(OWN_BUILD)/extract.log 2>&1 \
+	  || { tail -20 $(OWN_BUILD)/extract.log; exit 1; }
+
+# scan shift through the 16 chains at 10 ns
+scan_shift_run = $(PYTHON) scripts/scan_shift.py prepare --netlist $(1) --out $(2) > $(2).log 2>&1; \
+	$(call OWN_SIMULATE,$(OWN_BUILD)/cells.v $(OWN_MODELS) $(1) $(2)/scan_shift_tb.sv,scan_shift_tb,,$(2)/sim.log); \
+	$(PYTHON) scripts/scan_shift.py judge --out $(2) --log $(2)/sim.log >> $(2).log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|PASS|FAIL|chain|error|simulation)' $(2).log
+
+own_scan_shift: $(OWN_BUILD)/cells.v
+	@$(call scan_shift_run,$(OWN_FINAL).v,$(OWN_BUILD)/scan_shift); exit $$status
+
+own_scan_shift_bad: $(OWN_BUILD)/cells.v
+	-@$(call scan_shift_run,$(OWN_CASES)/own_scan_shift/netlist.v,$(OWN_BUILD)/scan_shift_bad)
+	$(call expect_failure,$(OWN_BUILD)/scan_shift_bad.log,$(OWN_CASES)/own_scan_shift/expected.txt)
+
+# four-state run from X through reset
+xcheck_run = $(PYTHON) scripts/xcheck.py prepare --netlist $(1) --out $(2) > $(2).log 2>&1; \
+	$(call OWN_SIMULATE,$(OWN_BUILD)/cells.v $(OWN_MODELS) $(1) $(2)/xcheck_tb.sv,xcheck_tb,,$(2)/sim.log); \
+	$(PYTHON) scripts/xcheck.py judge --out $(2) --log $(2)/sim.log >> $(2).log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|PASS|FAIL|UNKNOWN|error|simulation)' $(2).log
+
+own_xcheck: $(OWN_BUILD)/cells.v
+	@$(call xcheck_run,$(OWN_FINAL).v,$(OWN_BUILD)/xcheck); exit $$status
+
+own_xcheck_bad: $(OWN_BUILD)/cells.v
+	-@$(call xcheck_run,$(OWN_CASES)/own_xcheck/netlist.v,$(OWN_BUILD)/xcheck_bad)
+	$(call expect_failure,$(OWN_BUILD)/xcheck_bad.log,$(OWN_CASES)/own_xcheck/expected.txt)
+
+# skew, insertion and transition at each corner; the clock net report comes from the slow one
+OWN_CORNER_LIBS_SS_aged = $(call kit_list,KIT_SS_AGED_LIBS)
+OWN_CORNER_LIBS_TT = $(call kit_list,KIT_TT_LIBS)
+OWN_CORNER_LIBS_FF = $(call kit_list,KIT_FF_LIBS)
+clock_run = OWN_CORNER=$(1) OWN_LIBS="$(OWN_CORNER_LIBS_$(1)) $(call kit_list,KIT_MACRO_LIBS)" OWN_DEF=$(OWN_FINAL).def \
+	OWN_SPEF=$(OWN_BUILD)/mre_slice_final.spef OWN_SDC=$(2) OWN_NET_REPORT=$(4) \
+	$(OWN_RUN) scripts/clock_report.tcl > $(3) 2>&1
+
+clock_corner = $(call clock_run,$(1),$(OWN_SDC),$(OWN_BUILD)/clock_$(1).log,$(if $(filter SS_aged,$(1)),$(OWN_BUILD)/clock_nets.tsv)) || failed=1; \
+	grep -E '^(FIGURE|PASS|FAIL|clock|trunk|error|worst)' $(OWN_BUILD)/clock_$(1).log;
+
+own_clock_report: $(OWN_BUILD)/mre_slice_final.spef
+	@failed=0; $(foreach corner,SS_aged TT FF,$(call clock_corner,$(corner))) \
+	test $$failed -eq 0 && echo PASS || { echo FAIL; exit 1; }
+
+own_clock_report_bad: $(OWN_BUILD)/mre_slice_final.spef
+	-@$(call clock_run,SS_aged,$(OWN_CASES)/own_clock_report/constraints.sdc,$(OWN_BUILD)/clock_bad.log)
+	$(call expect_failure,$(OWN_BUILD)/clock_bad.log,$(OWN_CASES)/own_clock_report/expected.txt)
+
+# activity of the bench's workload and idle runs on the final netlist: a first run finds the
+# window that the bench prints, and a second dumps that window alone, with its times moved to start at 0
+OWN_BENCH = rtl/mre_pkg.sv $(OWN_BUILD)/cells.v $(OWN_MODELS) $(OWN_FINAL).v tb/mre_ref_model.sv tb/mre_slice_tb.sv
+$(OWN_BUILD)/power/%.vcd: $(OWN_BUILD)/cells.v $(OWN_FINAL).v tb/mre_slice_tb.sv scripts/activity_window.sv
+	mkdir -p $(OWN_BUILD)/power
+	$(call OWN_SIMULATE,$(OWN_BENCH),mre_slice_tb,+test=$*,$(OWN_BUILD)/power/$*_find.log)
+	grep -qx 'BENCH PASS' $(OWN_BUILD)/power/$*_find.log || { tail -20 $(OWN_BUILD)/power/$*_find.log; exit 1; }
+	from=$$(sed -n 's/^FIGURE $*_start_ns //p' $(OWN_BUILD)/power/$*_find.log); \
+	to=$$(sed -n 's/^FIGURE $*_end_ns //p' $(OWN_BUILD)/power/$*_find.log); \
+	test -n "$$from" -a -n "$$to" || { echo "no $* window in $(OWN_BUILD)/power/$*_find.log"; exit 1; }; \
+	$(call OWN_SIMULATE,$(OWN_BENCH) scripts/activity_window.sv,mre_slice_tb activity_window,+test=$* \
+	  +activity_from_ns=$$from +activity_to_ns=$$to +activity_vcd=$@.raw,$(OWN_BUILD)/power/$*_dump.log)
+	awk '/^#[0-9]+$$/ { time = substr($$0, 2) + 0; if (offset == "") offset = time; printf "#%d\n", time - offset; next } { print }' \
+	  $@.raw > $@
+	rm -f $@.raw
+
+power_run = OWN_LIBS="$(call kit_list,KIT_TT_LIBS) $(call kit_list,KIT_MACRO_LIBS)" OWN_DEF=$(OWN_FINAL).def \
+	OWN_SPEF=$(OWN_BUILD)/mre_slice_final.spef OWN_SDC=$(OWN_SDC) OWN_VCD_SCOPE=mre_slice_tb/dut \
+	OWN_WORKLOAD_VCD=$(OWN_BUILD)/power/workload.vcd OWN_IDLE_VCD=$(1) $(OWN_RUN) scripts/gating_power.tcl > $(2) 2>&1
+
+own_gating_power: $(OWN_BUILD)/mre_slice_final.spef $(OWN_BUILD)/power/workload.vcd $(OWN_BUILD)/power/idle.vcd
+	@$(call power_run,$(OWN_BUILD)/power/idle.vcd,$(OWN_BUILD)/gating_power.log); status=$$?; \
+	grep -E '^(FIGURE|PASS|FAIL|gated|standby|error|workload|idle)' $(OWN_BUILD)/gating_power.log; exit $$status
+
+own_gating_power_bad: $(OWN_BUILD)/mre_slice_final.spef $(OWN_BUILD)/power/workload.vcd
+	-@$(call power_run,$(OWN_CASES)/own_gating_power/idle.vcd,$(OWN_BUILD)/gating_power_bad.log)
+	$(call expect_failure,$(OWN_BUILD)/gating_power_bad.log,$(OWN_CASES)/own_gating_power/expected.txt)
+
+own_slvt_share:
+	@mkdir -p $(OWN_BUILD)
+	@$(PYTHON) scripts/slvt_share.py $(OWN_FINAL).v | tee $(OWN_BUILD)/slvt_share.log; exit $${PIPESTATUS[0]}
+
+own_slvt_share_bad:
+	@mkdir -p $(OWN_BUILD)
+	-@$(PYTHON) scripts/slvt_share.py $(OWN_CASES)/own_slvt_share/netlist.v > $(OWN_BUILD)/slvt_share_bad.log 2>&1
+	$(call expect_failure,$(OWN_BUILD)/slvt_share_bad.log,$(OWN_CASES)/own_slvt_share/expected.txt)
+
+own_outline:
+	@mkdir -p $(OWN_BUILD)
+	@OWN_DEF=$(OWN_FINAL).def $(OWN_RUN) scripts/outline.tcl > $(OWN_BUILD)/outline.log 2>&1; status=$$?; \
+	grep -E '^(FIGURE|PASS|FAIL|aspect|utilization|error)' $(OWN_BUILD)/outline.log; exit $$status
+
+own_outline_bad:
+	@mkdir -p $(OWN_BUILD)
+	-@OWN_DEF=$(OWN_CASES)/own_outline/layout.def $(OWN_RUN) scripts/outline.tcl > $(OWN_BUILD)/outline_bad.log 2>&1
+	$(call expect_failure,$(OWN_BUILD)/outline_bad.log,$(OWN_CASES)/own_outline/expected.txt)
+
+# every check runs, and the closing line counts them
+own_checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$check: FAIL"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+own_checks_bad:
+	@passed=0; failed=0; \
+	for check in $(addsuffix _bad,$(OWN_CHECKS)); do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$check: not as expected"; fi; \
+	done; \
+	echo "own bad cases: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,32 @@
+module mre_slice (clk, apb_pclk, rst_n, apb_presetn, scan_en, ing0_ready, ing1_ready, egr0_valid, egr1_valid,
+  egr0_sop, egr1_sop, egr0_link, egr1_link, apb_pready, apb_pslverr);
+ input clk;
+ input apb_pclk;
+ input rst_n;
+ input apb_presetn;
+ input scan_en;
+ output ing0_ready;
+ output ing1_ready;
+ output egr0_valid;
+ output egr1_valid;
+ output egr0_sop;
+ output egr1_sop;
+ output [2:0] egr0_link;
+ output [2:0] egr1_link;
+ output apb_pready;
+ output apb_pslverr;
+ wire low;
+ wire toggle;
+ TIELOx1_ASAP7_75t_L tie (.L(low));
+ SDFHx1_ASAP7_75t_L valid_register (.CLK(clk), .D(toggle), .SE(scan_en), .SI(low), .QN(toggle));
+ assign egr0_valid = toggle;
+ assign ing0_ready = low;
+ assign ing1_ready = low;
+ assign egr1_valid = low;
+ assign egr0_sop = low;
+ assign egr1_sop = low;
+ assign egr0_link = {low, low, low};
+ assign egr1_link = {low, low, low};
+ assign apb_pready = low;
+ assign apb_pslverr = low;
+endmodule
