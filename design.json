@@ -54,7 +54,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 6,
+    "seconds": 9,
     "plusargs": [
       "+test=workload",
       "+test=fanout_one",

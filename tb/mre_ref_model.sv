@@ -81,13 +81,17 @@ package mre_ref_model_pkg;
   endfunction
 
   function automatic bit [7:0] set_links(input int set);
+    int base = NUM_LINKS;
+    int a = 0;
+    if (set < 0 || set >= NUM_SETS)
+      return 8'h00;
     if (set < NUM_LINKS)
       return 8'(1) << set;
-    for (int a = 0; a < NUM_LINKS; a++)
-      for (int b = a + 1; b < NUM_LINKS; b++)
-        if (pair_set(a, b) == set)
-          return (8'(1) << a) | (8'(1) << b);
-    return 8'h00;
+    while (set >= base + NUM_LINKS - 1 - a) begin
+      base += NUM_LINKS - 1 - a;
+      a++;
+    end
+    return (8'(1) << a) | (8'(1) << (a + 1 + set - base));
   endfunction
 
   function automatic bit [31:0] with_parity(input bit [31:0] entry);
