@@ -25,9 +25,9 @@ help:
 	@echo "make signoff   every stage and the whole sign-off"
 	@echo "make model     the Murphi models (not in CI)"
 
-# function: lock, design description and bench on the RTL
+# function: lock, design description, bench, coverage and mutants on the RTL
 ci-function: kit
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # constraints and taps of the placed design in every mode and corner
 ci-early: place

@@ -49,3 +49,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped after the floorplan and stitched after global placement"
+
+# APB crossing: a four-phase request and acknowledge, each through two flip-flops
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_bridge.request", "registers.acknowledge", "registers.core_alive", "apb_bridge.alive_synchronizer.data_out"]
+reason = "handshake and core-ready flags, each into an mre_sync of two flip-flops; the core-ready echo returns through a second one"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_bridge.request_address", "apb_bridge.request_write", "apb_bridge.request_write_data"]
+reason = "held stable by the bridge while the request is high; the core reads them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.acknowledge_read_data", "registers.acknowledge_error"]
+reason = "held stable by the core while the acknowledge is high; the bridge reads them only after its synchronized acknowledge rises"
