@@ -10,7 +10,7 @@ $(ORFS_RESULTS)/3_place.odb: ;
 cts: place $(FLOW_BUILD)/mre_slice_cts.odb
 
 $(FLOW_BUILD)/mre_slice_cts.odb: $(ORFS_RESULTS)/3_place.odb $(BACK_FLOW)/cts.tcl $(BACK_FLOW)/post_cts.tcl \
-  $(BACK_FLOW)/stage_report.tcl $(BACK_FLOW)/clock_report.tcl $(BACK_FLOW)/config_back.mk
+  $(BACK_FLOW)/scan_order.tcl $(BACK_FLOW)/stage_report.tcl $(BACK_FLOW)/clock_report.tcl $(BACK_FLOW)/config_back.mk
 	rm -f $(ORFS_RESULTS)/4_*
 	$(ORFS_MAKE) cts
 	FLOW_STAGE=cts FLOW_STAGE_DB=4_cts.odb $(WRITE_STAGE)
@@ -33,7 +33,7 @@ $(FLOW_BUILD)/mre_slice_route.odb: $(FLOW_BUILD)/mre_slice_grt.odb $(BACK_FLOW)/
 # fill, extraction, final report and the merged GDS
 final: route $(FLOW_BUILD)/mre_slice_final.def
 
-$(FLOW_BUILD)/mre_slice_final.def: $(FLOW_BUILD)/mre_slice_route.odb $(BACK_FLOW)/stage_report.tcl
+$(FLOW_BUILD)/mre_slice_final.def: $(FLOW_BUILD)/mre_slice_route.odb $(BACK_FLOW)/stage_report.tcl $(BACK_FLOW)/final_report.tcl
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) finish
 	cp $(ORFS_RESULTS)/6_final.odb $(FLOW_BUILD)/mre_slice_final.odb

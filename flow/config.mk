@@ -26,17 +26,20 @@ export ADDITIONAL_LEFS = $(KIT_MACRO_LEFS)
 export ADDITIONAL_LIBS = $(KIT_MACRO_LIBS)
 
 # floorplan
-export DIE_AREA = 0 0 264.168 177.12
-export CORE_AREA = 1.08 1.08 263.088 176.04
+export DIE_AREA = 0 0 255.312 170.91
+export CORE_AREA = 1.08 1.08 254.232 169.83
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_trim.tcl
 
 # placement
+# timing-driven placement weights nets only: the buffers that it would keep are bought on a
+# rough placement, and repair after it buffers what the limits need
+export GPL_KEEP_OVERFLOW = 0
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -26,4 +26,4 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed.tcl
 
 # finishing
-export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/stage_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

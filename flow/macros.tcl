@@ -13,6 +13,10 @@ set bank_channel 9.9
 set table_channel 9.0
 set descriptor_channel 9.0
 
+# macros that stand back to back keep apart by the M4 spacing of wide metal (0.072 um), since
+# their M4 blockages cover them whole. Narrower than the row halo, the gap holds no row.
+set back_to_back 0.072
+
 proc macros_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -79,15 +83,15 @@ lassign [master_size [lindex $buffer_macros 0]] buffer_width buffer_height
 set pair_width [expr {2 * $buffer_width + $bank_channel}]
 set row_left [expr {$core_left + $ingress_column}]
 set row_right [expr {$core_right - $egress_column}]
-set row_margin [expr {($row_right - $row_left - 4 * $pair_width) / 2.0}]
+set row_margin [expr {($row_right - $row_left - 4 * $pair_width - 3 * $back_to_back) / 2.0}]
 if {$row_margin < 0} {
   utl::error FLW 904 "the core is too narrow for four bank pairs between the port columns"
 }
 set buffer_y [expr {floor(($core_top - $buffer_height - 0.024) / 0.048 + 1e-6) * 0.048 + 0.024}]
-set x [expr {$row_left + $row_margin}]
+set x [expr {$row_left + $row_margin - $back_to_back}]
 foreach pair $bank_pairs {
   lassign $pair west east
-  set x [put_macro $west $x $buffer_y R180]
+  set x [put_macro $west [expr {$x + $back_to_back}] $buffer_y R180]
   set x [put_macro $east [expr {$x + $bank_channel}] $buffer_y MX]
 }
 
@@ -95,9 +99,9 @@ foreach pair $bank_pairs {
 set table_macros [macros_of fakeram_256x64]
 expect_count fakeram_256x64 $table_macros 4
 lassign [master_size [lindex $table_macros 0]] table_width table_height
-set x [expr {$core_left + $ingress_column}]
+set x [expr {$core_left + $ingress_column - $back_to_back}]
 foreach {west east} $table_macros {
-  set x [put_macro $west $x $core_bottom MY]
+  set x [put_macro $west [expr {$x + $back_to_back}] $core_bottom MY]
   set x [put_macro $east [expr {$x + $table_channel}] $core_bottom R0]
 }
 set table_right $x
@@ -108,7 +112,15 @@ set table_right $x
 set descriptor_macros [macros_of fakeregfile_128x64]
 expect_count fakeregfile_128x64 $descriptor_macros 2
 lassign [master_size [lindex $descriptor_macros 0]] descriptor_width descriptor_height
-set x [expr {max($table_right, ($core_left + $core_right) / 2.0 - $descriptor_width - $descriptor_channel / 2.0)}]
+set x [expr {max($table_right + $back_to_back, ($core_left + $core_right) / 2.0 - $descriptor_width - $descriptor_channel / 2.0)}]
 lassign $descriptor_macros west east
 set x [put_macro $west $x $core_bottom MY]
-put_macro $east [expr {$x + $descriptor_channel}] $core_bottom R0
+
+# the signal pins of a register file stand 0.024 um from its supply pins on the same M4 track.
+# The router reaches the west-facing ones without touching those only from the M3 track that
+# lies just outside the pin edge, which an odd multiple of the site width gives.
+set x [snap [expr {$x + $descriptor_channel}] 0.054]
+if {round($x / 0.054) % 2 == 0} {
+  set x [expr {$x + 0.054}]
+}
+put_macro $east $x $core_bottom R0

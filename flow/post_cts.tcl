@@ -1,6 +1,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # late arrival of the rising clock edge at a pin, worst over the corners
 proc rising_arrival {name} {
   set pin [sta::find_pin $name]

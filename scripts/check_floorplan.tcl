@@ -121,6 +121,24 @@ foreach inst $macros {
   }
 }
 
+# macros side by side abut or keep the M4 spacing of wide metal, since their M4 blockages cover them
+set close {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set next [$other getBBox]
+    if {[$box yMin] >= [$next yMax] || [$next yMin] >= [$box yMax]} {
+      continue
+    }
+    set gap [expr {[microns [$next xMin]] - [microns [$box xMax]]}]
+    if {$gap > 0.0005 && $gap < 0.0715} {
+      lappend close [format "%s and %s %.3f um" [$inst getName] [$other getName] $gap]
+    }
+  }
+}
+verdict macro_spacing [expr {[llength $close] == 0}] \
+  [expr {[llength $close] ? "closer than 0.072 um: [join $close {, }]" : "abutting or 0.072 um apart"}]
+
 # cell buffer row: top edge flush, each pair facing a channel of 8 to 10 um
 set row {}
 foreach inst $macros {
