@@ -562,6 +562,17 @@ planning estimate that the first placed run replaces.
 
 The core edges are snapped to the ASAP7 site (0.054 um) and row (0.27 um) grid.
 
+The planning estimate missed the routed growth, and a core of 262 x 175 um gave 50.0% on the routed
+design (run final10, ``runs/003_clock_tree_and_route.rst``). The outline is therefore taken from the
+routed area of the present flow. Routed runs of the 34,422-cell netlist measured 7,050 to 7,410 um2 of
+standard cells after the clock tree and repair, 207 um2 of taps and row ends, and 14,607 um2 of
+macros, so 21,860 to 22,220 um2 in all (fill excluded). At 52% for the top of that range the core is
+22,220 / 0.52 = 42,730 um2, and at 1.5:1 its height is 168.8 um. Rounded to whole rows and sites the
+core is 253.152 um (4,688 sites) by 168.75 um (625 rows), 42,719 um2, ratio 1.5002, which gives 51.2
+to 52.0% (51.3% in run r9, ``runs/005_physical_closure.rst``). The die adds 1.08 um on each side,
+255.312 x 170.91 um. A core of 251.532 x 167.67 um gave 52.4 to 52.8% and more global-route
+overflow in the bank channels.
+
 Regions
 ~~~~~~~
 
@@ -595,22 +606,25 @@ north row the west macro of each pair is placed R180 and the east macro MX, so b
 the channel and the address, control and clock pins face down toward the logic below. The read data
 pins are then at the top of the row, and each bank pair's 256 read nets run down its own channel.
 
-A bank pair is 2 x 16.72 + 10 = 43.4 um wide with a 10 um channel, and four pairs make 173.8 um. Of
-the 262 um core width this leaves 88 um for the two 35 um columns and about 9 um of margin at each
-end of the row. A gap of 14 um between pairs would need 42 um more, so the pairs stand back to back
-with no gap. The row is flush with the north edge of the core, which leaves a south band of
-175 - 84 = 91 um.
+A bank pair is 2 x 16.72 + 9.9 = 43.34 um wide with a 9.9 um channel, and four pairs make 173.6 um.
+Of the 253.152 um core width this leaves 79.6 um for the two 35 um columns and about 4.8 um of margin
+at each end of the row. A gap of 14 um between pairs would need 42 um more, so the pairs stand back to
+back, 0.072 um apart: the macros' M4 blockage covers them whole, and 0.072 um is the M4 spacing of
+wide shapes (0.020 um, the remainder of the 16.72 um width on the 0.054 um site grid, left a router
+marker at each such edge). The gap is far narrower than the 1 um row halo, so no row is left in it.
+The row is flush with the north edge of the core, which leaves a south band of 168.75 - 84 = 84.75 um.
 
 The tree table's four macros stand in one row flush with the south edge, next to the west column.
 Each pair faces a common channel of 8 um (MY and R0), with the address and clock pins at the north
 end toward the logic. The row is 2 x (2 x 16.72 + 8) = 82.9 um wide and 42 um high, which leaves
-49 um between it and the north row. Stacking the pairs instead would need 84 um of the 91 um band and
-leave a gap of 7 um. The two descriptor macros (33.6 um high) face a common channel of 8 um in the
-same way, in the middle of the band's height, about 29 um from the south edge and from the north
-row, and at least 14 um from the tree table.
+42.75 um between it and the north row. Stacking the pairs instead would need 84 um of the 84.75 um
+band. The two descriptor macros (33.6 um high) face a common channel in the same way and stand on the
+south edge east of the tree table, 0.072 um from it, with their channel near the middle of the core's
+width.
 
-Every macro is flush with the core edge or at least 14 um from it, and two macros either abut or
-stand at least 14 um apart, so that no short row is left without taps. The channels are the
+Every macro is flush with the core edge or at least 14 um from it, and two macros either stand back
+to back (0.072 um apart, no row between them) or at least 14 um apart, so that no short row is left
+without taps. The channels are the
 exception. Their rows are 8 to 10 um wide and hold standard cells, and the standard tap insertion
 skips rows that narrow beside a macro, so the floorplan places the channel taps itself.
 

@@ -1,0 +1,103 @@
+Runs
+====
+
+Each row is a run that decided something; its record is named in the last column. Slack is at
+``SS_aged`` (hold also at FF) from the flow's report on extracted wires unless the stage is earlier;
+overflow is global-route tracks over capacity; markers are the router's; area is standard cells, taps
+and macros in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold SS / FF (ps)
+     - overflow
+     - router markers
+     - area
+     - cells
+     - record
+   * - synth-16
+     - synthesis
+     - met
+     - 0
+     - -
+     - -
+     - -
+     - 19,034
+     - 33,363
+     - 001
+   * - synth-18
+     - synthesis
+     - +43.6
+     - 0
+     - -
+     - -
+     - -
+     - 19,182
+     - 34,422
+     - 001
+   * - place-1
+     - global route
+     - +73.9
+     - 0
+     - -
+     - 445
+     - -
+     - 22,003
+     - -
+     - 002
+   * - place-14
+     - global route
+     - +101.7
+     - 0
+     - -
+     - 16
+     - -
+     - 22,078
+     - -
+     - 002
+   * - final2
+     - GDS
+     - +59.4
+     - 0
+     - +31.6 / +11.1
+     - 54
+     - 4
+     - -
+     - 59,947
+     - 003
+   * - final10
+     - GDS
+     - +82.5
+     - 0
+     - +17.5 / +3.0
+     - 46
+     - 4
+     - 22,906
+     - 61,010
+     - 003
+   * - full1
+     - whole sign-off
+     - +89.2
+     - 0
+     - +7.8
+     - -
+     - -
+     - -
+     - -
+     - 004
+   * - r9
+     - GDS
+     - +97.0
+     - 0
+     - +26.4 / +8.5
+     - 3
+     - 0
+     - 21,915
+     - 53,522
+     - 005
+
+The main figures of each whole sign-off with ``--record`` are kept in ``signoff.csv``.
