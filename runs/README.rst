@@ -26,7 +26,7 @@ and macros in um2.
      - -
      - -
      - -
-     - 19,034
+     - 19,035
      - 33,363
      - 001
    * - synth-18
@@ -76,7 +76,7 @@ and macros in um2.
      - +17.5 / +3.0
      - 46
      - 4
-     - 22,906
+     - -
      - 61,010
      - 003
    * - full1
