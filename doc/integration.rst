@@ -58,9 +58,9 @@ does not detect an overflow.
 A core reset sets every credit to 0, ignores ``crd_return`` while it lasts, and cuts any copy in
 flight on an egress bus. The transmit queues must therefore be reset with the slice. Each discards
 the fragment of a cut copy, and after the reset returns its full depth as credit pulses, one cycle
-with ``crd_return[n]`` high for each cell of space. The core reset ends up to four ``clk`` cycles
-after ``rst_n`` is released, so the first pulse comes no earlier than the eighth ``clk`` cycle after
-that release. A transmit queue that keeps its credits through a core reset would leave its link
+with ``crd_return[n]`` high for each cell of space. The core registers are reset for the last time at
+the sixth ``clk`` edge after ``rst_n`` is sampled high, so the first pulse comes no earlier than the
+eighth ``clk`` cycle after that release. A transmit queue that keeps its credits through a core reset would leave its link
 without credit for good, and that link's pair queues would then fill the buffer.
 
 Pins and port budgets
