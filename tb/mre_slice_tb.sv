@@ -30,7 +30,7 @@ module mre_slice_tb;
   logic [15:0] scan_out;
   logic [1:0] ing_valid = '0;
   logic [1:0] ing_sop = '0;
-  logic [255:0] ing_data [2];
+  logic [255:0] ing_data [2] = '{default: '0};
   logic [1:0] ing_ready;
   logic [1:0] egr_valid;
   logic [1:0] egr_sop;
@@ -192,6 +192,30 @@ module mre_slice_tb;
       #(real'(high_ps - drive_ps) / 1000.0);
       clk = 1'b0;
     end
+  end
+
+  // apb pins
+  typedef struct packed {
+    logic presetn;
+    logic psel;
+    logic penable;
+    logic pwrite;
+    logic [11:0] paddr;
+    logic [31:0] pwdata;
+  } apb_pins_t;
+
+  apb_pins_t apb_next = '0;
+  event apb_drive;
+
+  // The tests set apb_next and trigger apb_drive, and only this block writes the pins. Verilator does
+  // not re-evaluate a netlist's continuous assignments after a write made inside a class method.
+  always @(apb_drive) begin
+    apb_presetn = apb_next.presetn;
+    apb_psel = apb_next.psel;
+    apb_penable = apb_next.penable;
+    apb_pwrite = apb_next.pwrite;
+    apb_paddr = apb_next.paddr;
+    apb_pwdata = apb_next.pwdata;
   end
 
   initial begin : apb_clock
@@ -538,16 +562,28 @@ module mre_slice_tb;
     endtask
 
     task apb_setup(input bit write, input bit [11:0] address, input bit [31:0] data);
-      apb_psel = 1'b1;
-      apb_penable = 1'b0;
-      apb_pwrite = write;
-      apb_paddr = address;
-      apb_pwdata = write ? data : $urandom;
+      apb_next.psel = 1'b1;
+      apb_next.penable = 1'b0;
+      apb_next.pwrite = write;
+      apb_next.paddr = address;
+      apb_next.pwdata = write ? data : $urandom;
+      -> apb_drive;
+    endtask
+
+    task apb_enable();
+      apb_next.penable = 1'b1;
+      -> apb_drive;
     endtask
 
     task apb_idle();
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
+      apb_next.psel = 1'b0;
+      apb_next.penable = 1'b0;
+      -> apb_drive;
+    endtask
+
+    task apb_reset(input bit active);
+      apb_next.presetn = !active;
+      -> apb_drive;
     endtask
 
     task apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
@@ -556,7 +592,7 @@ module mre_slice_tb;
       apb_edge();
       apb_setup(write, address, data);
       apb_edge();
-      apb_penable = 1'b1;
+      apb_enable();
       apb_wait_ready(read_data, error, done);
       apb_edge();
       apb_idle();
@@ -802,11 +838,9 @@ module mre_slice_tb;
     endtask
 
     task start_up();
-      for (int p = 0; p < 2; p++)
-        ing_data[p] = '0;
       repeat (3)
         apb_edge();
-      apb_presetn = 1'b1;
+      apb_reset(1'b0);
       wait (reset_hold == 0 && !in_reset);
       wait_core_ready();
     endtask
@@ -1291,7 +1325,8 @@ module mre_slice_tb;
         fork
           apb_transfer(1'b1, ADDR_TBL_DATA, entry, unused, error);
           begin
-            wait (apb_penable === 1'b1);
+            // the pin can still hold the last transfer's enable here, so wait for its edge
+            @(posedge apb_penable);
             repeat (1 + 4 * k)
               @(posedge clk);
             core_reset_pulse(4);
@@ -1352,17 +1387,17 @@ module mre_slice_tb;
       apb_edge();
       apb_setup(write, address, data);
       apb_edge();
-      apb_penable = 1'b1;
+      apb_enable();
       repeat (after)
         apb_edge();
-      apb_presetn = 1'b0;
+      apb_reset(1'b1);
       apb_idle();
       repeat (2)
         apb_edge();
-      apb_presetn = 1'b1;
+      apb_reset(1'b0);
       apb_setup(1'b1, next_address, next_data);
       apb_edge();
-      apb_penable = 1'b1;
+      apb_enable();
       apb_wait_ready(unused, next_error, done);
       apb_edge();
       apb_idle();
