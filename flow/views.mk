@@ -114,3 +114,12 @@ $(VIEWS_WORK)/check_%.pass: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef
 	@test "$$(tail -1 $(VIEWS_WORK)/check_$*.log)" = "PASS views $*" \
 	  || { tail -20 $(VIEWS_WORK)/check_$*.log; exit 1; }
 	@touch $@
+
+# the small picture of the routed block in doc/, made from the final DEF
+layout_picture:
+	test -f $(FLOW_BUILD)/mre_slice_final.def || { echo "no final layout: make final first"; exit 1; }
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(FLOW_BUILD)/mre_slice_final.def PICTURE_WIDTH=900 \
+	  PICTURE_PNG=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_final.tcl \
+	  > $(FLOW_BUILD)/layout_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/layout_picture.log; exit 1; }
+
+.PHONY: layout_picture
