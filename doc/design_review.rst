@@ -41,7 +41,8 @@ that covers it. A later change to the architecture is reviewed in the same way a
        leaves the ingress enabled and the counters uncleared.
      - Every clock gate is open while the core reset is asserted, the reset register tree runs on the
        ungated clock, and the reset is held at least four cycles.
-     - The four-state reset simulation, in which no control output is unknown after reset. Testbench
+     - The own check ``own_xcheck``, a four-state simulation of the final netlist from X in which no
+       control output is unknown after reset. Testbench
        run ``core_reset``, with a reset of the idle, gated slice followed by register reads.
    * - DR-4
      - serious
@@ -80,16 +81,16 @@ that covers it. A later change to the architecture is reviewed in the same way a
        and repair are added.
      - Utilization is 52%, within one point, on the routed design, and the outline is derived from
        the first placed run with that growth added.
-     - The CI floorplan check on the placed design, and the project's utilization check on the
-       routed design.
+     - The CI floorplan check (``check_floorplan``) on the placed design, and the own check
+       ``own_outline`` on the routed design: 51.30% in run r9 (``runs/005_physical_closure.rst``).
    * - DR-8
      - serious
      - With the read buses passing through the channels, the cut between bank pairs 1 and 2 needs
        1,024 horizontal nets over the macros, where M6 alone offers about 980 usable tracks.
      - The write buses cross the macro row on M6 (512 nets). Each bank pair's read data leaves down
        its own channel to the read selection at the east end of the south band.
-     - Global route of the first placed run with no overflow, and its congestion map kept with the
-       run record.
+     - Global route of every placed run, recorded in ``runs/002_floorplan_congestion.rst`` and
+       ``runs/005_physical_closure.rst``. Open: 3 tracks remain in run r9, with lowered reserves.
    * - DR-9
      - minor
      - The latency table's minimum of 11 cycles cannot be reached, because a lone cell always waits
