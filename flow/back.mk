@@ -18,14 +18,15 @@ $(FLOW_BUILD)/mre_slice_cts.odb: $(ORFS_RESULTS)/3_place.odb $(BACK_FLOW)/cts.tc
 # global route and its timing repair, judged before the detailed route starts
 route_global: cts $(FLOW_BUILD)/mre_slice_grt.odb
 
-$(FLOW_BUILD)/mre_slice_grt.odb: $(FLOW_BUILD)/mre_slice_cts.odb $(BACK_FLOW)/route.tcl $(BACK_FLOW)/route_post.tcl $(BACK_FLOW)/stage_report.tcl
+$(FLOW_BUILD)/mre_slice_grt.odb: $(FLOW_BUILD)/mre_slice_cts.odb $(BACK_FLOW)/route.tcl $(BACK_FLOW)/route_post.tcl $(BACK_FLOW)/stage_report.tcl \
+  $(FLOW_PROJECT)/tools/clock_trunk.tcl
 	rm -f $(ORFS_RESULTS)/5_*
 	$(ORFS_MAKE) do-5_1_grt
 	FLOW_STAGE=grt FLOW_STAGE_DB=5_1_grt.odb $(WRITE_STAGE)
 
 route: route_global $(FLOW_BUILD)/mre_slice_route.odb
 
-$(FLOW_BUILD)/mre_slice_route.odb: $(FLOW_BUILD)/mre_slice_grt.odb $(BACK_FLOW)/routed.tcl
+$(FLOW_BUILD)/mre_slice_route.odb: $(FLOW_BUILD)/mre_slice_grt.odb $(BACK_FLOW)/routed.tcl $(FLOW_PROJECT)/tools/clock_trunk.tcl
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
 	$(ORFS_MAKE) route
 	FLOW_STAGE=route FLOW_STAGE_DB=5_route.odb $(WRITE_STAGE)

@@ -25,5 +25,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed.tcl
 
+# the global router keeps clock nets to their layers, but the detailed router takes the pin
+# guides of a trunk net down to M2 to M5 for runs of up to 5 um. The trunk nets are held to
+# M6 and M7 by the router's own net setting, before each of the two routers.
+export CLOCK_TRUNK_TCL = $(PROJECT_DIR)/tools/clock_trunk.tcl
+export PRE_DETAIL_ROUTE_TCL = $(CLOCK_TRUNK_TCL)
+
 # finishing
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -71,6 +71,8 @@ set delay_master BUFx2_ASAP7_75t_L
 set tap_master BUFx6f_ASAP7_75t_L
 set tap_penalty 5.0
 set share_reach 30.0
+# delay of the feed from a tap to the macro buffer, as measured on the table macros
+set feed_delay_per_um 0.5
 set taps [dict create]
 set tolerance 10.0
 
@@ -130,6 +132,16 @@ foreach entry $::macro_clock_pins {
         set tap_point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       }
     }
+    # or it joins the tap of a macro close by, which then feeds both
+    if {[dict exists $taps [$net getName]]} {
+      foreach tap [dict get $taps [$net getName]] {
+        lassign $tap tap_net tap_x tap_y
+        set span [expr {abs($tap_x - $pin_x / double($dbu)) + abs($tap_y - $pin_y / double($dbu))}]
+        if {$span <= $share_reach && $span < $distance} {
+          set distance $span
+        }
+      }
+    }
     lappend candidates [list $net $arrival $distance $tap_point]
   }
   set near {}
@@ -147,7 +159,8 @@ foreach entry $::macro_clock_pins {
   foreach candidate $choice {
     lassign $candidate net arrival distance
     set used [expr {[dict exists $taps [$net getName]] ? [llength [dict get $taps [$net getName]]] : 0}]
-    set cost [expr {abs($arrival + $buffer_delay - $target) + $cost_per_um * $distance + $tap_penalty * $used}]
+    set estimate [expr {$arrival + $buffer_delay + $feed_delay_per_um * $distance}]
+    set cost [expr {abs($estimate - $target) + $cost_per_um * $distance + $tap_penalty * $used}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $candidate
@@ -182,7 +195,7 @@ foreach entry $::macro_clock_pins {
   }
   set reached [rising_arrival $pin_name]
   if {$arrival > 0} {
-    lappend buffer_delays [expr {$reached - $arrival}]
+    lappend buffer_delays [expr {$reached - $arrival - $feed_delay_per_um * $distance}]
     set buffer_delay [expr {[tcl::mathop::+ {*}$buffer_delays] / [llength $buffer_delays]}]
   }
   set stages 0

@@ -1,5 +1,6 @@
 # the clock trunk keeps to M6 and M7 in global routing too
 source $::env(CLOCK_LAYERS_TCL)
+source $::env(CLOCK_TRUNK_TCL)
 
 # scan_en is held at 0 in this mode, so the timer sees no slew on its buffer tree, which shift
 # mode switches. The hold is lifted for the repairs of this stage and set again after them.
@@ -7,6 +8,10 @@ source $::env(CLOCK_LAYERS_TCL)
 # to keep hold repair from padding the scan enables.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# hold into the apb registers, the worst at the fast corner in sign-off, reads 6 to 7 ps worse on
+# extracted wires than here, so their repair aims 7 ps further
+set_clock_uncertainty -hold 15 [get_clocks apb_pclk]
 
 # sign-off extraction reads long single wires, such as those along the port columns, up to 20 ps
 # slower than the global routes, so the repairs of this stage keep a quarter of each slew limit
