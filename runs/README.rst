@@ -99,5 +99,25 @@ and macros in um2.
      - 21,915
      - 53,522
      - 005
+   * - r13
+     - GDS
+     - +119.6
+     - 0
+     - +27.7 / +6.4
+     - 0
+     - 0
+     - 21,939
+     - 53,936
+     - 006
+   * - signoff-r13
+     - whole sign-off, PASS
+     - +120.6
+     - 0
+     - +28.8 / +6.3
+     - -
+     - -
+     - 21,939
+     - 53,936
+     - 007
 
 The main figures of each whole sign-off with ``--record`` are kept in ``signoff.csv``.
