@@ -781,7 +781,7 @@ module mre_slice_tb;
       end
     endfunction
 
-    // flow helpers
+    // traffic flow tasks
     task wait_cycles(input int count);
       repeat (count) @(posedge clk);
     endtask
