@@ -114,6 +114,13 @@ Times in ps from the flow's report on extracted wires, overflow at the end of th
 On r13, sign-off's slack (setup +120.6 ps, hold +28.8 ps at ``SS_aged`` and +6.3 ps at FF), electrical,
 clocks and routing pass, and the own clock report passes at every corner.
 
+The congestion map of the floorplan flow's global route of r13 (``make picture``,
+``flow/congestion_map.py``, from the router's congestion report) shows the one remaining cell over
+capacity:
+
+.. image:: ../doc/congestion.png
+   :width: 480
+
 Open: the floorplan flow's own global route, before the clock tree, still reads 1 track (channel 2, over
 the macro edge), so the margin is thin (r15 read 1 after a few more hold buffers). The worst FF hold,
 +6.3 ps at ``scan_in[2]`` into the head of chain 2, scatters between 6 and 13 ps from run to run; both
