@@ -5,6 +5,10 @@ The layout of run r13, rebuilt from the committed files with ``make groute final
 every check, ``signoff run signoff/mre_slice.toml -j 10 --record``, in 18 minutes. The figures went to
 ``runs/signoff.csv``. The project's own checks (``make own_checks``) ran on the same layout.
 
+``make signoff`` was then run on a fresh checkout of the same commits with an empty build folder. It
+rebuilt the kit, the netlist, the layout and the views, ran the sign-off and the own checks, and ended
+with exit 0 in 38 minutes, with the same verdict and the same 21 recorded figures as below.
+
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
