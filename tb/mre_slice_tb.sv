@@ -6,6 +6,7 @@ module mre_slice_tb;
   // egress and ready are judged only this many cycles after rst_n falls (reset tree depth)
   localparam int RESET_SETTLE = 10;
 
+  localparam real APB_START_NS = 3.3;
   localparam real APB_PERIOD_NS = 10.0;
   localparam real APB_DRIVE_NS = 1.0;
   localparam real APB_SAMPLE_NS = 0.5;
@@ -92,6 +93,7 @@ module mre_slice_tb;
   int seed = 1;
   real period_ns = 1.111;
   longint cycle = 0;
+  longint clk_rise_ps = 0;
   longint watchdog_cycles = 300000;
   bit checks_on = 1'b0;
 
@@ -101,6 +103,7 @@ module mre_slice_tb;
   longint reset_fall = 0;
   longint reset_rise = 0;
   bit credit_noise = 1'b0;
+  int reset_late_pulses = 0;
 
   // ingress stimulus
   beat_t stimulus [2][$];
@@ -139,6 +142,7 @@ module mre_slice_tb;
   bit txq_auto = 1'b1;
   longint txq_due [NUM_LINKS][$];
   int credit_extra [NUM_LINKS] = '{default: 0};
+  bit txq_fill_at_release = 1'b0;
 
   // egress monitor
   bit egr_busy [2] = '{default: 0};
@@ -181,10 +185,12 @@ module mre_slice_tb;
     high_ps = period_ps / 2;
     drive_ps = period_ps / 10;
     sample_ps = period_ps / 20;
+    clk_rise_ps = -high_ps;
     forever begin
       #(real'(period_ps - high_ps - sample_ps) / 1000.0);
       sample_core();
       #(real'(sample_ps) / 1000.0);
+      clk_rise_ps += period_ps;
       clk = 1'b1;
       cycle++;
       #(real'(drive_ps) / 1000.0);
@@ -219,7 +225,7 @@ module mre_slice_tb;
   end
 
   initial begin : apb_clock
-    #3.3;
+    #(APB_START_NS);
     forever begin
       apb_pclk = 1'b1;
       #(APB_PERIOD_NS / 2.0);
@@ -259,6 +265,8 @@ module mre_slice_tb;
       if (in_reset) begin
         in_reset = 1'b0;
         reset_rise = cycle;
+        if (txq_fill_at_release)
+          txq_fill();
       end
       rst_n = 1'b1;
     end
@@ -423,6 +431,8 @@ module mre_slice_tb;
     bit [7:0] pulses = '0;
     if (in_reset) begin
       crd_return = credit_noise ? 8'($urandom) : 8'h00;
+      if (reset_hold < reset_late_pulses)
+        crd_return = 8'hFF;
       return;
     end
     for (int n = 0; n < NUM_LINKS; n++) begin
@@ -1255,8 +1265,9 @@ module mre_slice_tb;
       check_registers();
     endtask
 
-    task credit_audit();
+    task credit_audit(input string label = "");
       int count [NUM_LINKS];
+      string wrong = "";
       longint last;
       foreach (txq_hold[n])
         txq_hold[n] = 1'b1;
@@ -1275,7 +1286,10 @@ module mre_slice_tb;
       end
       for (int n = 0; n < NUM_LINKS; n++)
         if (model.copies[n] - count[n] != txq_depth[n])
-          fail($sformatf("link %0d sent %0d copies on %0d credits", n, model.copies[n] - count[n], txq_depth[n]));
+          wrong = {wrong, (wrong == "") ? "" : ", ", $sformatf("link %0d sent %0d copies on %0d credits", n,
+                                                              model.copies[n] - count[n], txq_depth[n])};
+      if (wrong != "")
+        fail({label, wrong});
       foreach (txq_hold[n])
         txq_hold[n] = 1'b0;
     endtask
@@ -1378,6 +1392,49 @@ module mre_slice_tb;
       check_registers();
     endtask
 
+    // per-link queue depths from 3 to 8, a different spread for each reset
+    function void reset_depths(int shape);
+      for (int n = 0; n < NUM_LINKS; n++) begin
+        txq_depth[n] = 3 + (n + 5 * shape) % 6;
+        txq_delay_min[n] = 2;
+        txq_delay_max[n] = 6;
+        txq_hold[n] = 1'b0;
+      end
+    endfunction
+
+    // The transmit queues return their whole depth from the first cycle with rst_n high, while the
+    // core reset is still being released, and pulse in the last low cycles, which must not count.
+    task run_reset_credits();
+      int low_cycles [] = '{1, 2, 5, 40, 1};
+      int late_pulses [] = '{1, 0, 3, 4, 0};
+      bit noise [] = '{0, 0, 0, 1, 0};
+      reset_depths(0);
+      txq_fill_at_release = 1'b1;
+      start_up();
+      configure_sets(1, 0, NUM_LINKS - 1);
+      enable_ingress();
+      credit_audit("after the power-on reset: ");
+
+      foreach (low_cycles[i]) begin
+        reset_depths(i + 1);
+        reset_late_pulses = late_pulses[i];
+        credit_noise = noise[i];
+        core_reset_pulse(low_cycles[i]);
+        reset_late_pulses = 0;
+        credit_noise = 1'b0;
+        wait_core_ready();
+        enable_ingress();
+        credit_audit($sformatf("after rst_n low for %0d cycles, pulsed in the last %0d: ", low_cycles[i],
+                               late_pulses[i]));
+      end
+
+      txq_fill_at_release = 1'b0;
+      foreach (credit_extra[n])
+        credit_extra[n] = 1;
+      drain();
+      check_registers();
+    endtask
+
     // apb reset in the middle of an access, then an access in the first cycle after it
     task apb_reset_during(input bit write, input bit [11:0] address, input bit [31:0] data,
                                     input int after, input bit [11:0] next_address, input bit [31:0] next_data,
@@ -1451,6 +1508,113 @@ module mre_slice_tb;
       wait_cycles(1000);
       drain();
       check_registers();
+    endtask
+
+    // Returns at the clk edge that first samples rst_n low, the phase-th clk edge (from 0) after a
+    // rising edge of apb_pclk. An edge that meets apb_pclk's exactly is passed over. The edge
+    // times are kept in picoseconds by the clock process, because Verilator 5.046 drops the
+    // fraction of $realtime inside an integer cast.
+    task reset_in_phase(input int phase, input int low_cycles, output real lag_ns);
+      longint period_ps = longint'(int'(period_ns * 1000.0));
+      longint apb_start_ps = longint'(APB_START_NS * 1000.0);
+      longint apb_period_ps = longint'(APB_PERIOD_NS * 1000.0);
+      forever begin
+        longint next_ps;
+        longint position;
+        @(posedge clk);
+        next_ps = clk_rise_ps + period_ps;
+        position = (next_ps - apb_start_ps) % apb_period_ps;
+        if (position != 0 && position / period_ps == phase) begin
+          lag_ns = real'(position) / 1000.0;
+          break;
+        end
+      end
+      reset_hold = low_cycles;
+      @(posedge clk);
+    endtask
+
+    task race_check_entry(input int group, input string label);
+      bit [31:0] value;
+      bit error;
+      reg_read(ADDR_TBL_DATA, value, error);
+      if (error || value !== model.table_entry[group]) begin
+        fail($sformatf("%s: group %0d reads %08h (pslverr %0b), expected %08h unchanged", label, group, value,
+                       error, model.table_entry[group]));
+        table_write(group, model.table_entry[group]);
+      end
+    endtask
+
+    // One access to TBL_DATA begins offset apb_pclk cycles after the edge that samples a short
+    // rst_n low, so it must end with pslverr and leave TBL_INDEX and the table alone. TBL_INDEX
+    // holds race_group before, and a write that slipped through would land there or in group 0.
+    task reset_race_case(input int phase, input int offset, input int low_cycles, input bit write,
+                         input int race_group, output bit refused, output real lag_ns);
+      string label;
+      string access = write ? "write" : "read";
+      bit [31:0] entry = make_entry(1'b1, $urandom_range(7), 11'($urandom), 1'b0, 0, 11'($urandom));
+      bit [31:0] value;
+      bit error;
+      bit done;
+      apb_edge();
+      reset_in_phase(phase, low_cycles, lag_ns);
+      #(APB_PERIOD_NS * offset);
+      apb_setup(write, ADDR_TBL_DATA, entry);
+      apb_edge();
+      apb_enable();
+      apb_wait_ready(value, error, done);
+      apb_edge();
+      apb_idle();
+      label = $sformatf("%s of TBL_DATA begun %.1f ns (offset %0d) after rst_n low for %0d cycles in phase %0d",
+                        access, APB_PERIOD_NS * offset, offset, low_cycles, phase);
+      label = {label, $sformatf(" (%.3f ns after apb_pclk rose)", lag_ns)};
+      refused = done && error === 1'b1;
+      if (done && error !== 1'b1)
+        fail($sformatf("%s ended with pslverr %0b, expected 1", label, error));
+
+      wait (!in_reset);
+      wait_core_ready();
+      reg_read(ADDR_TBL_INDEX, value, error);
+      if (error || value !== 32'd0)
+        fail($sformatf("%s: TBL_INDEX reads %08h (pslverr %0b) after the reset, expected 00000000", label, value,
+                       error));
+      if (value !== 32'd0)
+        reg_write(ADDR_TBL_INDEX, 32'd0);
+      race_check_entry(0, label);
+      reg_write(ADDR_TBL_INDEX, 32'(race_group));
+      race_check_entry(race_group, label);
+    endtask
+
+    task run_reset_race();
+      int race_group = 500;
+      int phases = int'($floor(APB_PERIOD_NS / period_ns));
+      int low_cycles [] = '{1, 1, 4, 8};
+      bit write [] = '{1, 0, 1, 1};
+      start_up();
+      table_write(0, entry_for_set(2));
+      table_write(race_group, entry_for_set(NUM_LINKS + 9));
+      reg_write(ADDR_TBL_INDEX, 32'(race_group));
+
+      foreach (low_cycles[i])
+        for (int phase = 0; phase < phases; phase++) begin
+          string access = write[i] ? "write" : "read";
+          string refused_at = "";
+          string taken_at = "";
+          real lag_ns;
+          for (int offset = 0; offset <= 5; offset++) begin
+            bit refused;
+            reset_race_case(phase, offset, low_cycles[i], write[i], race_group, refused, lag_ns);
+            if (refused)
+              refused_at = {refused_at, $sformatf(" %0d", offset)};
+            else
+              taken_at = {taken_at, $sformatf(" %0d", offset)};
+          end
+          $display("reset race: %s, rst_n low %0d cycles, phase %0d (%.3f ns): refused at offsets%s, taken at%s",
+                   access, low_cycles[i], phase, lag_ns, refused_at, taken_at);
+        end
+
+      check_registers();
+      table_check(0);
+      table_check(race_group);
     endtask
 
     task run_order();
@@ -1549,6 +1713,8 @@ module mre_slice_tb;
         "core_reset": run_core_reset();
         "apb_reset": run_apb_reset();
         "order": run_order();
+        "reset_credits": run_reset_credits();
+        "reset_race": run_reset_race();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
