@@ -66,7 +66,9 @@
       "+test=link_disable",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=order"
+      "+test=order",
+      "+test=reset_credits",
+      "+test=reset_race"
     ]
   },
   "spec": "doc/specification.rst",
