@@ -67,8 +67,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=order",
-      "+test=reset_credits",
-      "+test=reset_race"
+      "+test=reset_release"
     ]
   },
   "spec": "doc/specification.rst",

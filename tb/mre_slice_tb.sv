@@ -1715,6 +1715,10 @@ module mre_slice_tb;
         "order": run_order();
         "reset_credits": run_reset_credits();
         "reset_race": run_reset_race();
+        "reset_release": begin
+          run_reset_credits();
+          run_reset_race();
+        end
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
