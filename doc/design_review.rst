@@ -49,7 +49,7 @@ that covers it. A later change to the architecture is reviewed in the same way a
      - A core reset alone clears link credits that the transmit queues never return, so a link can
        stay without credit for good and its pair queues fill the buffer. A copy cut by the reset
        leaves a fragment downstream.
-     - Credits reset to 0 and ``crd_return`` is ignored during the reset. The integration notes
+     - Credits reset to 0 and ``crd_return`` is ignored while ``rst_n`` is low. The integration notes
        require the transmit queues to be reset with the slice and to return their full depth
        afterwards.
      - Testbench run ``core_reset``, with a reset in mid-traffic during which the testbench's
@@ -129,3 +129,27 @@ that covers it. A later change to the architecture is reviewed in the same way a
      - W is set between 14 and 18 toward 48,000 cells, and the planned size is then corrected to the
        synthesized count, with no logic added or removed.
      - The record of the first synthesis in ``runs/``, with the chosen W.
+   * - DR-14
+     - serious
+     - The transmit queues leave reset with ``rst_n`` and return credits at once, but the credit
+       counters stay in reset until the sixth edge after ``rst_n`` rises. The first pulses are lost,
+       nothing resends them, and a shallow transmit queue can leave its link without credit until the
+       next reset.
+     - The credit counters are reset from their own register next to the ``rst_n`` pin, one edge
+       after ``rst_n``, so every pulse in a cycle with ``rst_n`` high counts and the credit loop
+       keeps its latency. Their clock gate opens for that reset.
+     - Testbench run ``reset_credits``, with the transmit-queue model returning its whole depth from
+       the first cycle after ``rst_n`` rises, after resets of one and of many cycles, and every link
+       then sending exactly its depth of copies.
+   * - DR-15
+     - serious
+     - The bridge echoed the core's ready level from its synchronizer output, one register ahead of
+       its own core-ready flag. An access that the flag still allowed reached the core after the core
+       had taken the echo as seen, so the first write after a short core reset went to index 0 and
+       ended without error. Two resets close together could also pass as one.
+     - A reset notice set by every core reset and held until the bridge acknowledges it. The bridge
+       drops its flag at the edge that raises the acknowledge, and the core refuses every request
+       while the notice or the acknowledge is high.
+     - Testbench run ``reset_race``, with a one-cycle ``rst_n`` pulse at each ``clk`` phase within an
+       ``apb_pclk`` period and a table write or read starting zero to five ``apb_pclk`` cycles later,
+       each refused, with ``TBL_INDEX`` and the table read back.

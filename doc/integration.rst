@@ -55,12 +55,12 @@ Each output link has a cell credit counter of ``CREDIT_WIDTH`` = 6 bits. A link 
 at most 63 credits, and the transmit queue of each link must hold no more than 63 cells. The slice
 does not detect an overflow.
 
-A core reset sets every credit to 0, ignores ``crd_return`` while it lasts, and cuts any copy in
-flight on an egress bus. The transmit queues must therefore be reset with the slice. Each discards
-the fragment of a cut copy, and after the reset returns its full depth as credit pulses, one cycle
-with ``crd_return[n]`` high for each cell of space. The core registers are reset for the last time at
-the sixth ``clk`` edge after ``rst_n`` is sampled high, so the first pulse comes no earlier than the
-eighth ``clk`` cycle after that release. A transmit queue that keeps its credits through a core reset would leave its link
+A core reset sets every credit to 0, ignores ``crd_return`` while ``rst_n`` is low, and cuts any
+copy in flight on an egress bus. The transmit queues must therefore be reset with the slice. Each
+discards the fragment of a cut copy, and after the reset returns its full depth as credit pulses, one
+cycle with ``crd_return[n]`` high for each cell of space. Every pulse in a cycle in which ``rst_n`` is
+high counts, from the first such cycle on, so a transmit queue may start returning credit as soon as it
+leaves reset. A transmit queue that keeps its credits through a core reset would leave its link
 without credit for good, and that link's pair queues would then fill the buffer.
 
 Pins and port budgets

@@ -408,11 +408,12 @@ ready.
 Credits
 ~~~~~~~
 
-Each link has a cell credit counter that core reset sets to 0. Each cycle in which ``crd_return[n]``
-is high adds one credit to link n, and each copy sent on link n takes one. No copy is started for a
-link without a credit, so no copy leaves after a core reset until credits are returned. A link never
-holds more than 63 credits, which the parent must ensure. The slice does not detect an overflow.
-``crd_return`` is ignored during a core reset.
+Each link has a cell credit counter that core reset sets to 0. Each cycle in which ``rst_n`` and
+``crd_return[n]`` are both high adds one credit to link n, and each copy sent on link n takes one.
+No copy is started for a link without a credit, so no copy leaves after a core reset until credits
+are returned. A link never holds more than 63 credits, which the parent must ensure. The slice does
+not detect an overflow. ``crd_return`` is ignored while ``rst_n`` is low, and counts from the first
+cycle in which ``rst_n`` is high, while the rest of the core is still leaving reset.
 
 Order
 ~~~~~
@@ -544,14 +545,16 @@ to 0 and sets ``CTRL`` to 0, ``LINK_EN`` to 0xFF and ``TBL_INDEX`` to 0. The tab
 contents. ``ingN_ready`` is low during the reset and stays low until software sets
 ``CTRL.INGRESS_EN``, and a cell in progress at an ingress port is lost without being counted. A copy
 in flight on an egress bus is cut, and ``egrN_valid`` is low from the cycle after the reset begins
-until its end. ``crd_return`` is ignored during the reset.
+until its end. ``crd_return`` is ignored while ``rst_n`` is low (see Credits).
 
-The APB slave keeps running. Its core-ready flag falls within three ``apb_pclk`` cycles after the core
-reset begins, for every core reset including the shortest, and rises three ``apb_pclk`` cycles after
-the bridge sees the reset end. An access that begins while the flag is low ends with ``apb_pslverr``
-= 1 and has no effect. After a core reset of at least four ``apb_pclk`` cycles, an access that begins
-in the first ``apb_pclk`` cycle after the reset ends is therefore refused. After a shorter core reset
-the same access either is refused or completes normally, and the testbench accepts either outcome.
+The APB slave keeps running. Each core reset raises a reset notice to the bridge, which the core
+holds until the bridge acknowledges it, so even the shortest core reset is seen. The bridge's
+core-ready flag falls within three ``apb_pclk`` cycles after the core reset begins, and rises three
+``apb_pclk`` cycles after the notice and its acknowledge have both fallen, which is never earlier than
+six ``apb_pclk`` cycles after the reset begins, nor earlier than three after it ends. An access that
+begins after the core reset begins and before the flag rises ends with ``apb_pslverr`` = 1 and has no
+effect. The core refuses an access that the bridge passed on just before its flag fell, for as long
+as the notice or its acknowledge is high.
 
 An access in flight when a core reset begins ends with either response. It is never carried out
 after the reset, so a table write in flight leaves at its index either the old or the new entry.

@@ -113,6 +113,8 @@ The top makes the global signals below and distributes them to every unit.
    * - ``core_rst``
      - active-high synchronous core reset out of the reset register tree, asserted for at least four
        cycles
+   * - ``credit_rst``
+     - active-high synchronous reset of the credit counters, ``rst_n`` registered once
    * - ``scan_en``
      - scan shift enable, also the test enable of every clock gate
    * - ``phase[1:0]``
@@ -444,7 +446,11 @@ every six cycles on a link at most.
 The scheduler gives each bus slot to one link whose tree result is fresh, which is owed a branch and
 which holds a credit, and takes one credit from it. It chooses in round robin with one pointer for
 both buses. The search starts at the link after the one last granted. The credit counter of each
-link is cleared by core reset and counts the registered ``crd_return`` pulses.
+link counts the registered ``crd_return`` pulses. It has a reset of its own, a register beside the
+``rst_n`` pin that follows ``rst_n`` by one edge, so it leaves reset ahead of the stretched core reset
+and counts every pulse from the first cycle in which ``rst_n`` is high. The transmit queues leave reset
+with ``rst_n`` and may return credit at once. The arbiters' clock gate opens for this reset too. No
+grant can take a credit while the core reset lasts, because the scheduler is still held in it.
 
 A link that software disables has its branches dropped and counted as they reach the head, whether
 or not the link holds a credit, so its queues drain and their slots return. One branch is dropped
@@ -490,11 +496,17 @@ are 32 bits wide and run in ``clk``.
 
 Every clock gate is open while the core reset is asserted, so that gated registers see it. The core
 side of the handshake leaves reset waiting for the request to be low, and answers a request that is
-already high with an error and no effect, so no access is carried out twice. The core holds its
-reset indication until the bridge has seen it, so the bridge sees even the shortest core reset. The
-bridge keeps a core-ready flag that is low from the core reset, as the bridge sees it, until three
-``apb_pclk`` cycles after its end. The outcome of each access, and of each reset alone, is given in
-the interface document.
+already high with an error and no effect, so no access is carried out twice.
+
+Each core reset sets a reset notice, a register that the core holds until the bridge acknowledges it
+through the synchronizers, so the bridge sees even the shortest core reset, and two resets close
+together are seen at least once. The bridge registers the synchronized notice as its acknowledge, and
+its core-ready flag falls at the same edge. The flag rises three ``apb_pclk`` cycles after the notice
+and the acknowledge have both fallen. The core refuses every request that it sees while the notice or
+the synchronized acknowledge is high. A request that the bridge started just before its flag fell
+therefore still meets one of them, because the acknowledge stays high for a full round trip. This
+holds while ``apb_pclk`` is no faster than ``clk``. The outcome of each access, and of each reset
+alone, is given in the interface document.
 
 Protocol models
 ---------------

@@ -20,8 +20,8 @@ module mre_apb_bridge (
   input  logic        acknowledge,
   input  logic        acknowledge_error,
   input  logic [31:0] acknowledge_read_data,
-  input  logic        core_alive,
-  output logic        bridge_alive
+  input  logic        reset_notice,
+  output logic        notice_ack
 );
 
   typedef enum logic [1:0] {
@@ -35,6 +35,8 @@ module mre_apb_bridge (
   logic          select;
   logic          access;
   logic          acknowledge_sync;
+  logic          notice_sync;
+  logic [1:0]    ready_delay;
   logic          core_ready;
   bridge_state_t state;
 
@@ -59,19 +61,25 @@ module mre_apb_bridge (
     .data_out(acknowledge_sync)
   );
 
-  mre_sync alive_synchronizer (
+  mre_sync notice_synchronizer (
     .clk     (apb_pclk),
     .reset   (apb_reset),
-    .data_in (core_alive),
-    .data_out(bridge_alive)
+    .data_in (reset_notice),
+    .data_out(notice_sync)
   );
 
-  // core-ready flag, set three cycles after the core or this port leaves reset
+  // reset notice acknowledge and core-ready flag
+  // The flag falls at the edge that raises the acknowledge, and a request started at that edge still
+  // meets the notice or the acknowledge in the core. It rises three cycles after both have fallen.
   always_ff @(posedge apb_pclk) begin
     if (apb_reset) begin
+      notice_ack <= 1'b0;
+      ready_delay <= '0;
       core_ready <= 1'b0;
     end else begin
-      core_ready <= bridge_alive;
+      notice_ack <= notice_sync;
+      ready_delay <= {ready_delay[0], ~notice_sync & ~notice_ack};
+      core_ready <= ~notice_sync & ~notice_ack & (&ready_delay);
     end
   end
 

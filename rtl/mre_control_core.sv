@@ -3,6 +3,7 @@ module mre_control_core
 (
   input  logic                         clk,
   input  logic                         core_rst,
+  input  logic                         credit_rst,
   input  logic                         scan_en,
   input  logic [1:0]                   phase,
   input  logic [STAMP_WIDTH-1:0]       stamp_now,
@@ -118,6 +119,7 @@ module mre_control_core
     ) link_arbiter (
       .clk             (clk),
       .core_rst        (core_rst),
+      .credit_rst      (credit_rst),
       .scan_en         (scan_en),
       .head_owe_lo     (head_owe_lo),
       .head_owe_hi     (head_owe_hi),

@@ -5,6 +5,7 @@ module mre_link_arbiter
 ) (
   input  logic                                 clk,
   input  logic                                 core_rst,
+  input  logic                                 credit_rst,
   input  logic                                 scan_en,
 
   input  logic [NUM_SETS-1:0]                  head_owe_lo,
@@ -137,15 +138,19 @@ module mre_link_arbiter
   logic                    enable_before;
 
   always_ff @(posedge gated_clk) begin
-    if (core_rst) begin
+    if (credit_rst) begin
       credit <= '0;
+    end else if (credit_return & ~grant & (credit != '1)) begin
+      credit <= credit + 1'b1;
+    end else if (grant & ~credit_return) begin
+      credit <= credit - 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (core_rst) begin
       enable_before <= 1'b0;
     end else begin
-      if (credit_return & ~grant & (credit != '1)) begin
-        credit <= credit + 1'b1;
-      end else if (grant & ~credit_return) begin
-        credit <= credit - 1'b1;
-      end
       enable_before <= link_enable;
     end
   end
@@ -166,6 +171,7 @@ module mre_link_arbiter
   logic gate_enable;
 
   assign gate_enable = core_rst
+                     | credit_rst
                      | (|member_owe)
                      | (|member_refill)
                      | stage1[0].valid

@@ -13,8 +13,8 @@ module mre_registers
   output logic                             acknowledge,
   output logic                             acknowledge_error,
   output logic [31:0]                      acknowledge_read_data,
-  output logic                             core_alive,
-  input  logic                             bridge_alive,
+  output logic                             reset_notice,
+  input  logic                             notice_ack,
 
   output logic                             ingress_enable,
   output logic [NUM_LINKS-1:0]             link_enable,
@@ -50,7 +50,7 @@ module mre_registers
   } handshake_state_t;
 
   logic                          request_sync;
-  logic                          bridge_alive_sync;
+  logic                          notice_ack_sync;
   handshake_state_t              state;
   logic                          fresh;
   logic                          reject;
@@ -79,20 +79,22 @@ module mre_registers
     .data_out(request_sync)
   );
 
-  mre_sync alive_synchronizer (
+  mre_sync notice_ack_synchronizer (
     .clk     (clk),
     .reset   (1'b0),
-    .data_in (bridge_alive),
-    .data_out(bridge_alive_sync)
+    .data_in (notice_ack),
+    .data_out(notice_ack_sync)
   );
 
-  // the core-ready flag stays low after a core reset until the bridge has seen it low, so that a
-  // reset shorter than an APB cycle is not missed
+  // reset notice to the bridge
+  // It is held from each core reset until the bridge acknowledges it, so that a reset shorter than an
+  // APB cycle is never missed. Requests are refused until the acknowledge has fallen again, which
+  // the bridge allows only after its core-ready flag has gone low.
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      core_alive <= 1'b0;
-    end else if (~bridge_alive_sync) begin
-      core_alive <= 1'b1;
+      reset_notice <= 1'b1;
+    end else if (notice_ack_sync) begin
+      reset_notice <= 1'b0;
     end
   end
 
@@ -188,7 +190,7 @@ module mre_registers
   // with a core reset, is answered with an error and has no effect
   always_ff @(posedge gated_clk) begin
     if (state == HANDSHAKE_IDLE && request_sync) begin
-      reject <= fresh | ~core_alive;
+      reject <= fresh | reset_notice | notice_ack_sync;
       address <= request_address;
       write <= request_write;
       write_data <= request_write_data;

@@ -53,10 +53,14 @@ module mre_slice
   logic       reset_control;
   logic       reset_registers;
   logic       reset_common;
+  logic       reset_credit;
 
   // the stretch holds core_rst for at least four cycles after a one-cycle rst_n pulse
+  // the transmit queues leave reset with rst_n and return credits at once, so the credit counters
+  // leave reset one edge after rst_n rises, ahead of the stretched core reset
   always_ff @(posedge clk) begin
     reset_sample <= ~rst_n;
+    reset_credit <= ~rst_n;
     reset_stretch <= {reset_stretch[1:0], reset_sample};
     reset_root <= reset_sample | (|reset_stretch);
   end
@@ -88,11 +92,7 @@ module mre_slice
   logic [NUM_LINKS-1:0] credit_return;
 
   always_ff @(posedge clk) begin
-    if (reset_common) begin
-      credit_return <= '0;
-    end else begin
-      credit_return <= crd_return;
-    end
+    credit_return <= crd_return;
   end
 
   // unit clock gates
@@ -285,6 +285,7 @@ module mre_slice
   mre_control_core control_core (
     .clk              (clk),
     .core_rst         (reset_control),
+    .credit_rst       (reset_credit),
     .scan_en          (scan_en),
     .phase            (phase),
     .stamp_now        (stamp_now),
@@ -368,8 +369,8 @@ module mre_slice
   logic        acknowledge;
   logic        acknowledge_error;
   logic [31:0] acknowledge_read_data;
-  logic        core_alive;
-  logic        bridge_alive;
+  logic        reset_notice;
+  logic        notice_ack;
 
   mre_apb_bridge apb_bridge (
     .apb_pclk             (apb_pclk),
@@ -391,8 +392,8 @@ module mre_slice
     .acknowledge          (acknowledge),
     .acknowledge_error    (acknowledge_error),
     .acknowledge_read_data(acknowledge_read_data),
-    .core_alive           (core_alive),
-    .bridge_alive         (bridge_alive)
+    .reset_notice         (reset_notice),
+    .notice_ack           (notice_ack)
   );
 
   mre_registers registers (
@@ -407,8 +408,8 @@ module mre_slice
     .acknowledge          (acknowledge),
     .acknowledge_error    (acknowledge_error),
     .acknowledge_read_data(acknowledge_read_data),
-    .core_alive           (core_alive),
-    .bridge_alive         (bridge_alive),
+    .reset_notice         (reset_notice),
+    .notice_ack           (notice_ack),
     .ingress_enable       (ingress_enable),
     .link_enable          (link_enable),
     .free_count           (free_count),

@@ -53,8 +53,8 @@ reason = "the scan flops are swapped after the floorplan and stitched after glob
 # APB crossing: a four-phase request and acknowledge, each through two flip-flops
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb_bridge.request", "registers.acknowledge", "registers.core_alive", "apb_bridge.alive_synchronizer.data_out"]
-reason = "handshake and core-ready flags, each into an mre_sync of two flip-flops; the core-ready echo returns through a second one"
+from = ["apb_bridge.request", "registers.acknowledge", "registers.reset_notice", "apb_bridge.notice_ack"]
+reason = "request and acknowledge, and the core reset notice and its acknowledge, each a register into an mre_sync of two flip-flops"
 
 [[crossing]]
 scheme = "qualified"
