@@ -3,6 +3,9 @@ FLOW_BUILD ?= $(FLOW_PROJECT)/build/flow
 FLOW_THREADS ?= 8
 FLOW_VARIANT ?= base
 FLOW_NETLIST ?= $(FLOW_PROJECT)/build/synth/mre_slice.v
+
+# the netlist named by its full path is the synthesis target, so a changed RTL reaches the flow
+$(FLOW_NETLIST): $(SYNTH_DIR)/$(TOP).v ;
 FLOW_SDC ?= $(FLOW_PROJECT)/constraints/mre_slice_func.sdc
 PICTURE_TOOL ?= openroad
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
@@ -20,8 +23,10 @@ ROUTER_RUN = $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit
 flow_router:
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE names no router; include the tools settings"; exit 1; }
 
+# the stock flow is told that its netlist is old (-o), so a new one clears every later stage by hand
 $(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(ORFS_RESULTS)
+	rm -f $(ORFS_RESULTS)/1_synth.* $(ORFS_RESULTS)/[2-6]_*
 	cp $(FLOW_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 
