@@ -200,8 +200,8 @@ package mre_ref_model_pkg;
 
     int expected_beat [2];
     mre_cell receiving [2];
-    int ingress_residue [2];
-    int egress_residue [2];
+    longint phase_origin;
+    bit [3:0] phase_reported;
 
     mre_cell cells [int unsigned];
     mre_queue queue [NUM_SETS];
@@ -255,9 +255,9 @@ package mre_ref_model_pkg;
       foreach (expected_beat[p]) begin
         expected_beat[p] = 0;
         receiving[p] = null;
-        ingress_residue[p] = -1;
-        egress_residue[p] = -1;
       end
+      phase_origin = -1;
+      phase_reported = '0;
       cells.delete();
       foreach (queue[s])
         queue[s].items.delete();
@@ -400,23 +400,34 @@ package mre_ref_model_pkg;
       endcase
     endfunction
 
-    // ingress
-    function int check_residue(int residue, int value, string what);
-      if (residue >= 0 && residue != value)
-        fail($sformatf("%s in phase %0d, earlier ones in phase %0d", what, value, residue));
-      return value;
+    // phase 0 is the cycle after the last edge of a core reset
+    function void core_reset_end(longint last_edge);
+      phase_origin = last_edge;
+      phase_reported = '0;
     endfunction
 
+    // reported once for each port and bus after a reset
+    function void check_phase(int index, string what, longint at, int expected);
+      int seen;
+      int shift;
+      if (phase_origin < 0 || phase_reported[index])
+        return;
+      seen = int'((at - phase_origin) % 4);
+      if (seen == expected)
+        return;
+      phase_reported[index] = 1'b1;
+      shift = (seen - expected + 4) % 4;
+      what = $sformatf("%s in phase %0d, expected %0d after the core reset that ends at edge %0d", what, seen, expected,
+                       phase_origin);
+      fail($sformatf("%s (it fits an end at edge %0d or %0d)", what, phase_origin + shift - 4, phase_origin + shift));
+    endfunction
+
+    // ingress
     function void accept_beat(int port, bit sop, logic [255:0] data, longint presented);
       mre_cell item;
       int position = expected_beat[port];
-      int residue = int'((cycle - position) % 4);
-      int other = ingress_residue[1 - port];
-      ingress_residue[port] = check_residue(ingress_residue[port], residue,
-                                            $sformatf("port %0d took beat %0d", port, position));
-      if (other >= 0 && ingress_residue[port] >= 0 && ((ingress_residue[port] - other + 4) % 4) != 2)
-        fail($sformatf("ports 0 and 1 take beat 0 in phases %0d apart, not 2",
-                       (ingress_residue[port] - other + 4) % 4));
+      // beat k is written in the cycle after, when its writer owns bank pair k
+      check_phase(port, $sformatf("port %0d took beat %0d", port, position), cycle, (position + 3 + 2 * port) % 4);
 
       if (position == 0) begin
         if (!sop) begin
@@ -537,10 +548,8 @@ package mre_ref_model_pkg;
 
     // egress
     function void egress_start(int bus, longint observed);
-      egress_residue[bus] = check_residue(egress_residue[bus], int'(observed % 4),
-                                          $sformatf("egress %0d started a copy", bus));
-      if (egress_residue[0] >= 0 && egress_residue[1] >= 0 && ((egress_residue[1] - egress_residue[0] + 4) % 4) != 2)
-        fail("the two egress buses start copies in phases that are not 2 apart");
+      // beat 0 is valid four cycles after rd_start, which comes in phase 2 for reader 0 and 0 for reader 1
+      check_phase(2 + bus, $sformatf("egress %0d started a copy", bus), observed, (2 + 2 * bus) % 4);
     endfunction
 
     function mre_cell copy_seen(int bus, int link, logic [255:0] beat0, logic [255:0] beat1, logic [255:0] beat2,

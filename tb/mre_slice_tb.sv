@@ -3,8 +3,10 @@
 module mre_slice_tb;
   import mre_ref_model_pkg::*;
 
-  // egress and ready are judged only this many cycles after rst_n falls (reset tree depth)
-  localparam int RESET_SETTLE = 10;
+  // The core registers are reset first at the fourth edge after rst_n falls and last at the sixth
+  // after it rises, both counted from the cycle in which the bench drives rst_n.
+  localparam int RESET_ENTRY_EDGES = 4;
+  localparam int RESET_EXIT_EDGES = 6;
 
   localparam real APB_START_NS = 3.3;
   localparam real APB_PERIOD_NS = 10.0;
@@ -265,6 +267,7 @@ module mre_slice_tb;
       if (in_reset) begin
         in_reset = 1'b0;
         reset_rise = cycle;
+        model.core_reset_end(cycle + RESET_EXIT_EDGES);
         if (txq_fill_at_release)
           txq_fill();
       end
@@ -287,9 +290,9 @@ module mre_slice_tb;
       txq_due[n].delete();
       credit_extra[n] = 0;
     end
-    egress_ignore_until = cycle + RESET_SETTLE;
+    egress_ignore_until = cycle + RESET_ENTRY_EDGES;
     ready_low_armed = 1'b1;
-    ready_low_from = cycle + RESET_SETTLE;
+    ready_low_from = cycle + RESET_ENTRY_EDGES;
   endfunction
 
   // ingress
@@ -321,7 +324,7 @@ module mre_slice_tb;
   function automatic void sample_ingress(int port);
     logic ready = ing_ready[port];
     if (!checks_on) begin
-      if (cycle >= RESET_SETTLE)
+      if (cycle >= RESET_ENTRY_EDGES)
         checks_on = 1'b1;
       else
         return;
@@ -331,7 +334,8 @@ module mre_slice_tb;
       return;
     end
     if (ready_low_armed && cycle >= ready_low_from && ready === 1'b1)
-      fail($sformatf("ing%0d_ready high while the ingress is disabled or in reset", port));
+      fail($sformatf("ing%0d_ready high while the ingress is disabled or in reset (low from cycle %0d)", port,
+                     ready_low_from));
     if (!ing_valid[port]) begin
       stalled_cycles[port] = 0;
       return;
