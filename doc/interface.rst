@@ -534,8 +534,9 @@ Resets
 
 At power-up both resets must be asserted, and they may be released in either order. The core reset
 follows ``rst_n`` through the reset register tree. It is asserted three ``clk`` edges after ``rst_n`` is
-first sampled low, and the last edge at which the core registers are reset is the sixth after ``rst_n``
-is first sampled high, because a stretch makes even a one-cycle pulse last four cycles. Its minimum length is in the integration notes.
+first sampled low, and the last edge at which the core registers are reset is the fifth after ``rst_n``
+is first sampled high (the sixth after it rises), because a stretch makes even a one-cycle pulse last
+four cycles. Its minimum length is in the integration notes.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
