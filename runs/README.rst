@@ -119,5 +119,28 @@ and macros in um2.
      - 21,939
      - 53,936
      - 007
+   * - r15
+     - GDS
+     - +80.3
+     - 0
+     - +34.6 / +11.7
+     - 5 over reserve
+     - 0
+     - 21,852
+     - 52,394
+     - 008
+   * - signoff-r15
+     - whole sign-off, PASS
+     - +88.4
+     - 0
+     - +26.6 / +7.7
+     - -
+     - -
+     - 21,852
+     - 52,394
+     - 008
+
+An overflow "over reserve" counts tracks beyond the capacity that the router's layer adjustments leave,
+with real tracks still free on every such edge.
 
 The main figures of each whole sign-off with ``--record`` are kept in ``signoff.csv``.
