@@ -133,9 +133,12 @@ The flow's own final report on extracted wires read setup +80.3 ps and hold +34.
 over capacity on 2 gcell edges at the mouth of the third channel between the cell-buffer banks. The
 layout's own global route, after its timing repair, ends with 5 gcell edges one track over the reserved
 capacity, each with real tracks free (r13 ended with none), and the detailed router ended with 0
-violations. The 5 edges lie within 10 um of (150, 110) um, in a 20 x 18 um window below the bank row that
-holds 333 slew-repair buffers, 34 hold buffers and 113 cells of the third bank's logic, at 21% cell
-density. That window was not spread in this run; it is listed as a weak point.
+violations. The 5 edges lie within 10 um of (150, 110) um, in a 20 x 18 um window at the read-register
+guide of the third cell-buffer bank (``cell_buffer.g_bank[2]``), which holds 333 slew-repair buffers, 34
+hold buffers and 113 of that bank's cells, at 21% cell density. The edges carry the macro's read-data
+nets down to the read registers, crossing repaired nets that run up and down past the guide: the place
+that r13's spreading above each guide treated (``runs/006_trunk_insertion_overflow.rst``). No further
+spreading was tried in this run; it is listed as a weak point.
 Setup lost 32 ps against r13. The worst path is now the carry of a 32-bit event counter in the register
 block, ``registers.counter[0]`` to ``registers.counter[31]``; r13's record does not name its worst path,
 so where the 32 ps went was not traced. It leaves 88 ps of the 1,111 ps period.
