@@ -22,7 +22,7 @@ RESETS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json"));
 RESET_LEVELS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(", ".join(r["port"] + (": 0" if r["active"] == "low" else ": 1") for r in [d["reset"]] + (d.get("more_resets") or [])))')
 SYNTH_SDC = constraints/$(TOP)_func.sdc
 
-.PHONY: kit synth equiv equiv-place equiv-place-bad tools-present
+.PHONY: kit synth equiv equiv-place equiv-place-bad tools-present eco1_synth
 
 kit: $(KIT_DIR)/kit.mk
 
@@ -98,3 +98,17 @@ TOOLS_NEEDED = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) signoff verilator openro
 tools-present:
 	@missing=0; for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; done; \
 	test $$missing -eq 0
+
+# the patched RTL of ECO 1, synthesized as the released RTL was
+ECO1_RTL_FILES = $(patsubst rtl/%,$(BUILD)/eco1/rtl/%,$(RTL_FILES))
+ECO1_SYNTH_DIR = $(BUILD)/eco1/synth
+
+eco1_synth: $(ECO1_SYNTH_DIR)/$(TOP).v
+
+$(ECO1_SYNTH_DIR)/$(TOP).v: $(KIT_DIR)/kit.mk $(BUILD)/eco1/sources.done $(SYNTH_SDC) tools/synth.tcl
+	rm -rf $(ECO1_SYNTH_DIR)
+	mkdir -p $(ECO1_SYNTH_DIR)
+	TOP=$(TOP) KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(ECO1_SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	FLOW_HOME=$(FLOW_HOME) RESETS="$(RESETS)" THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(ECO1_RTL_FILES) \
+	  > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(ECO1_SYNTH_DIR)/results.txt $(ECO1_SYNTH_DIR)/counts.txt
