@@ -446,7 +446,7 @@ uses aligned addresses only.
      - ``CTRL``
      - RW
      - 0x00000000
-     - bit 0 ``INGRESS_EN``
+     - bit 0 ``INGRESS_EN``, bit 1 ``TBL_AUTO_INC`` (release 1.1)
    * - 0x008
      - ``LINK_EN``
      - RW
@@ -466,7 +466,8 @@ uses aligned addresses only.
      - ``TBL_DATA``
      - RW
      - none
-     - a write stores ``apb_pwdata`` as entry[``TBL_INDEX``], and a read returns that entry
+     - a write stores ``apb_pwdata`` as entry[``TBL_INDEX``], and a read returns that entry; with
+       ``TBL_AUTO_INC`` at 1 the access then steps ``TBL_INDEX``
    * - 0x100
      - ``IN_CELLS0``
      - RO
@@ -520,11 +521,32 @@ uses aligned addresses only.
 
 Unused bits read 0, and writes to them are ignored. ``FREE_COUNT`` counts free buffer slots and
 reads 256 when the slice is idle. ``QUEUES_EMPTY`` is 1 when no queue holds a cell. Counters are 32
-bits, wrap, and are cleared by core reset only. ``TBL_INDEX`` is not changed by an access to
-``TBL_DATA``. A ``TBL_DATA`` read returns the 32 stored bits without a parity check.
+bits, wrap, and are cleared by core reset only. A ``TBL_DATA`` read returns the 32 stored bits
+without a parity check.
 
 An access to an unmapped address, or a write to an RO register, ends with ``apb_pslverr`` = 1 and
-has no effect. ``apb_pready`` stays low for several ``apb_pclk`` cycles while the core answers, and
+has no effect.
+
+Table auto-increment
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``CTRL.TBL_AUTO_INC`` so that software can load or read the table as a run of
+``TBL_DATA`` accesses after one ``TBL_INDEX`` write. Release 1.0 lacks it: there bit 1 of ``CTRL``
+reads 0, a write to it is ignored, and ``TBL_INDEX`` is never changed by a ``TBL_DATA`` access.
+Software can tell the two releases apart by writing 1 to the bit and reading it back. ``ID`` is the
+same in both.
+
+With ``TBL_AUTO_INC`` at 0, a ``TBL_DATA`` access leaves ``TBL_INDEX`` as it was, as in 1.0. With
+the bit at 1, a ``TBL_DATA`` read or write that ends without an error sets ``TBL_INDEX`` to
+``TBL_INDEX`` + 1 as it ends, and index 2,047 steps to 0. The access itself uses the index from
+before the step, and the step has taken effect by the cycle in which ``apb_pready`` is high, so the
+next access sees the new index. A ``TBL_DATA`` access that ends with ``apb_pslverr`` = 1 leaves
+``TBL_INDEX`` as it was, including one refused around a core reset. Accesses to other registers
+never step the index.
+
+A core reset clears ``TBL_AUTO_INC`` with ``INGRESS_EN`` and sets ``TBL_INDEX`` to 0, so software
+that was loading the table with auto-increment must set the bit and the index again after the
+reset. ``apb_pready`` stays low for several ``apb_pclk`` cycles while the core answers, and
 is high only in the last cycle of an access. While the core is out of reset an access ends within 20
 ``apb_pclk`` cycles. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are registered.
 ``apb_prdata`` has no meaning for a write or for an access that ends with an error.
@@ -606,6 +628,20 @@ Requests that meet
      - Both take effect, and the count is unchanged.
    * - several links eligible for one bus slot
      - Round robin, starting at the link after the one last granted.
+   * - a ``CTRL`` write between two ``TBL_DATA`` accesses
+     - APB accesses are carried out one at a time, in order. The write takes effect before the next
+       access begins, so that access steps the index only if the write left ``TBL_AUTO_INC`` at 1.
+       A write of ``CTRL`` also sets ``INGRESS_EN`` from bit 0.
+   * - a ``TBL_INDEX`` write after a stepping ``TBL_DATA`` access
+     - The written value stands. The step took effect when the earlier access ended, and the write,
+       which comes later, replaces the stepped index.
+   * - a ``TBL_INDEX`` read after a stepping ``TBL_DATA`` access
+     - Returns the stepped index. A read of ``TBL_INDEX`` never steps it.
+   * - a core reset alone in the middle of a load with auto-increment
+     - The access in flight ends as in Core reset alone below, and is never carried out after the
+       reset. After the reset ``CTRL`` reads 0 (``TBL_AUTO_INC`` and ``INGRESS_EN`` cleared) and
+       ``TBL_INDEX`` reads 0. A ``TBL_DATA`` access that begins before the core-ready flag rises ends
+       with ``apb_pslverr`` = 1 and leaves the index at 0. Entries written before the reset are kept.
    * - a ``CTRL`` write during traffic
      - Clearing ``INGRESS_EN`` lowers ready at a cycle that the testbench cannot predict. A cell in
        progress waits and is completed after the next enable.
