@@ -12,6 +12,7 @@ include model/model.mk
 include flow/views.mk
 include flow/signoff.mk
 include scripts/own.mk
+include eco/eco1.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/mre_slice.toml

@@ -82,8 +82,11 @@ own_clock_report_bad: $(OWN_BUILD)/mre_slice_final.spef
 
 # activity of the bench's workload and idle runs on the final netlist: a first run finds the
 # window that the bench prints, and a second dumps that window alone, with its times moved to start at 0
-OWN_BENCH = rtl/mre_pkg.sv $(OWN_BUILD)/cells.v $(OWN_MODELS) $(OWN_FINAL).v tb/mre_ref_model.sv tb/mre_slice_tb.sv
-$(OWN_BUILD)/power/%.vcd: $(OWN_BUILD)/cells.v $(OWN_FINAL).v tb/mre_slice_tb.sv scripts/activity_window.sv
+# the sources of the bench, which an ECO's checks take from its patched copy
+OWN_RTL ?= rtl
+OWN_TB ?= tb
+OWN_BENCH = $(OWN_RTL)/mre_pkg.sv $(OWN_BUILD)/cells.v $(OWN_MODELS) $(OWN_FINAL).v $(OWN_TB)/mre_ref_model.sv $(OWN_TB)/mre_slice_tb.sv
+$(OWN_BUILD)/power/%.vcd: $(OWN_BUILD)/cells.v $(OWN_FINAL).v $(OWN_TB)/mre_slice_tb.sv scripts/activity_window.sv
 	mkdir -p $(OWN_BUILD)/power
 	$(call OWN_SIMULATE,$(OWN_BENCH),mre_slice_tb,+test=$*,$(OWN_BUILD)/power/$*_find.log)
 	grep -qx 'BENCH PASS' $(OWN_BUILD)/power/$*_find.log || { tail -20 $(OWN_BUILD)/power/$*_find.log; exit 1; }

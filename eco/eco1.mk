@@ -1,0 +1,73 @@
+# ECO 1 on the routed release 1.0: sources, synthesis, the layout stage and its sign-off.
+# The released rtl/ and tb/ are never edited; the patches apply to a copy under build/eco1.
+
+ECO1_DIR = $(BUILD)/eco1
+ECO1_PATCHES = eco/eco1_rtl.patch eco/eco1_tb.patch
+ECO1_DESIGN = eco/mre_slice_eco1.json
+ECO1_SOURCES = $(ECO1_DIR)/sources.done
+
+.PHONY: eco1_sources
+
+eco1_sources: $(ECO1_SOURCES)
+
+$(ECO1_SOURCES): $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
+	mkdir -p $(ECO1_DIR)
+	cp -r rtl tb $(ECO1_DIR)/
+	rm -f $(ECO1_DIR)/tb/pending
+	for patch in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_DIR) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+# the patched RTL synthesized, which the ECO's layout is proved against
+
+
+
+# the layout stage: a variant of the stock flow's work folder that starts from the routed 1.0 database
+ECO1_FLOW = $(ECO1_DIR)/flow
+ECO1_RESULTS = $(ORFS_WORK)/results/asap7/mre_slice/eco1
+ECO1_ORFS = cd $(ORFS_WORK) && $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=eco1 \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC)
+
+.PHONY: eco1
+
+eco1: final $(ECO1_FLOW)/mre_slice_eco1.def
+
+$(ECO1_FLOW)/mre_slice_eco1.def: $(FLOW_BUILD)/mre_slice_final.def flow/eco1.tcl tools/eco_route.tcl
+	rm -rf $(ECO1_RESULTS) $(ORFS_WORK)/logs/asap7/mre_slice/eco1 $(ORFS_WORK)/reports/asap7/mre_slice/eco1 $(ECO1_FLOW)
+	mkdir -p $(ECO1_RESULTS) $(ECO1_FLOW)
+	cp $(ORFS_RESULTS)/6_final.odb $(ECO1_RESULTS)/5_eco1_start.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_eco1_start.sdc
+	$(ECO1_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco1.tcl RUN_LOG_NAME_STEM=5_eco1 ECO1_FLOW=$(abspath $(ECO1_FLOW)) \
+	  ECO_ROUTE_TCL=$(FLOW_PROJECT)/tools/eco_route.tcl
+	$(ECO1_ORFS) do-finish do-gds
+	cp $(ECO1_RESULTS)/6_final.odb $(ECO1_FLOW)/mre_slice_eco1.odb
+	cp $(ECO1_RESULTS)/6_final.gds $(ECO1_FLOW)/mre_slice_eco1.gds
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1_FLOW)/mre_slice_eco1.v
+	cp $(ECO1_RESULTS)/6_final.sdc $(ECO1_FLOW)/mre_slice_eco1.sdc
+	cp $(ECO1_RESULTS)/6_final.def $@
+
+# the own checks and the hand-off views of the ECO's layout, in folders of their own
+ECO1_OWN = OWN_FINAL=$(ECO1_FLOW)/mre_slice_eco1 OWN_BUILD=$(ECO1_DIR)/own OWN_RTL=$(ECO1_DIR)/rtl OWN_TB=$(ECO1_DIR)/tb
+
+.PHONY: eco1_own_checks eco1_views eco1_worst_paths
+
+eco1_own_checks:
+	$(MAKE) --no-print-directory own_checks $(ECO1_OWN)
+
+eco1_worst_paths:
+	$(MAKE) --no-print-directory worst_paths $(ECO1_OWN)
+
+eco1_views:
+	$(MAKE) --no-print-directory views VIEWS_FINAL=$(abspath $(ECO1_FLOW))/mre_slice_eco1 VIEWS_DIR=$(ECO1_DIR)/views
+
+# function checks of the patched copy, beside those of 1.0
+ECO1_SIGNOFF_CONFIG = signoff/mre_slice_eco1.toml
+ECO1_CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci-eco1-function
+
+ci-eco1-function: kit eco1_sources
+	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(ECO1_CI_CHECKS) --out build/signoff/ci_eco1_function

@@ -1,0 +1,47 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# the register block around the ECO's cells, which picture_mark.py outlines
+set cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match eco1_* [$inst getName]] || [string match *table_auto_increment* [$inst getName]]} {
+    lappend cells $inst
+  }
+}
+set box [[lindex $cells 0] getBBox]
+set left [$box xMin]
+set bottom [$box yMin]
+set right [$box xMax]
+set top [$box yMax]
+foreach inst $cells {
+  set box [$inst getBBox]
+  set left [expr {min($left, [$box xMin])}]
+  set bottom [expr {min($bottom, [$box yMin])}]
+  set right [expr {max($right, [$box xMax])}]
+  set top [expr {max($top, [$box yMax])}]
+}
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set margin [expr {8 * $units}]
+set area [list [expr {double($left - $margin) / $units}] [expr {double($bottom - $margin) / $units}] \
+  [expr {double($right + $margin) / $units}] [expr {double($top + $margin) / $units}]]
+save_image -width $::env(PICTURE_WIDTH) -area $area \
+  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} -display_option {{Nets/Signal} false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $::env(PICTURE_PNG)
+
+# the ECO's cells, in um, for the marks drawn over the picture
+set boxes [open $::env(PICTURE_PNG).boxes w]
+puts $boxes "area $area"
+foreach inst $cells {
+  set box [$inst getBBox]
+  puts $boxes "cell [$inst getName] [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}] \
+    [expr {double([$box xMax]) / $units}] [expr {double([$box yMax]) / $units}]"
+}
+close $boxes
