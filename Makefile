@@ -24,7 +24,8 @@ help:
 	@echo "make ci        the checks that run on every landing"
 	@echo "make synth     synthesis into build/synth"
 	@echo "make groute    floorplan, placement and global route into build/flow"
-	@echo "make signoff   every stage and the whole sign-off"
+	@echo "make eco1      ECO 1 on the routed 1.0 layout into build/eco1/flow"
+	@echo "make signoff   every stage, 1.0 and then ECO 1, and the whole sign-off of both"
 	@echo "make model     the Murphi models (not in CI)"
 
 # function: lock, design description, bench, coverage and mutants on the RTL
@@ -35,7 +36,7 @@ ci-function: kit
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/mre_slice_place.def --out build/signoff/ci_early
 
-CI_STEPS = ci-function kit_check kit_check_bad own_gating_idle own_gating_idle_bad synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad
+CI_STEPS = ci-function ci-eco1-function kit_check kit_check_bad own_gating_idle own_gating_idle_bad synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad
 
 # every step runs, and the closing line counts them
 ci:

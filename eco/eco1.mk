@@ -65,9 +65,20 @@ eco1_views:
 
 # function checks of the patched copy, beside those of 1.0
 ECO1_SIGNOFF_CONFIG = signoff/mre_slice_eco1.toml
-ECO1_CI_CHECKS ?= lock,design,bench
+ECO1_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-eco1-function
 
 ci-eco1-function: kit eco1_sources
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(ECO1_CI_CHECKS) --out build/signoff/ci_eco1_function
+
+# the register block around the ECO's cells, each outlined, for doc/
+.PHONY: eco1_picture
+
+eco1_picture:
+	test -f $(ECO1_FLOW)/mre_slice_eco1.def || { echo "no ECO layout: make eco1 first"; exit 1; }
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(ECO1_FLOW)/mre_slice_eco1.def PICTURE_WIDTH=900 \
+	  PICTURE_PNG=$(CURDIR)/doc/layout_eco1.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_eco1.tcl \
+	  > $(ECO1_FLOW)/layout_picture.log 2>&1 || { tail -20 $(ECO1_FLOW)/layout_picture.log; exit 1; }
+	$(or $(PYTHON_EXE),python3) flow/picture_mark.py doc/layout_eco1.png doc/layout_eco1.png.boxes
+	rm -f doc/layout_eco1.png.boxes

@@ -40,6 +40,24 @@ for {set bit 0} {$bit < 3} {incr bit} {
 for {set bit 0} {$bit < 12} {incr bit} {
   set address_n($bit) [pin_net [register "registers.address\[$bit\]\$_DFFE_PP_"] QN]
 }
+# address[0] and [1] stand at the far end of the block, so the decode takes the 1.0 gate that joins
+# their outputs beside the register block instead of loading their long wires
+set address_low_n {}
+foreach iterm [[$block findNet $address_n(0)] getITerms] {
+  set gate [$iterm getInst]
+  if {[string match AND2x* [[$gate getMaster] getName]] && [$iterm isInputSignal]} {
+    set inputs {}
+    foreach pin {A B} {
+      lappend inputs [pin_net $gate $pin]
+    }
+    if {[lsort $inputs] eq [lsort [list $address_n(0) $address_n(1)]]} {
+      lappend address_low_n [pin_net $gate Y]
+    }
+  }
+}
+if {[llength $address_low_n] != 1} {
+  error "found [llength $address_low_n] gates that join address\[0\] and \[1\]"
+}
 set reject_n [pin_net [register {registers.reject$_DFFE_PP_}] QN]
 set write_n [pin_net [register {registers.write$_DFFE_PP_}] QN]
 set write_data_n [pin_net [register {registers.write_data[1]$_DFFE_PP_}] QN]
@@ -84,7 +102,7 @@ proc add_cell {name master pins} {
 }
 
 # write and read of CTRL bit 1 in the decode state
-add_cell eco1_gate_address_low AND5x1_ASAP7_75t_L [list A $address_n(0) B $address_n(1) C $address_n(3) D $address_n(4) E $address_n(5) Y eco1_address_low]
+add_cell eco1_gate_address_low AND4x1_ASAP7_75t_L [list A $address_low_n B $address_n(3) C $address_n(4) D $address_n(5) Y eco1_address_low]
 add_cell eco1_gate_address_high AND5x1_ASAP7_75t_L [list A $address_n(6) B $address_n(7) C $address_n(8) D $address_n(9) E $address_n(10) Y eco1_address_high]
 add_cell eco1_gate_address_bit2 NOR2x1_ASAP7_75t_L [list A $address_n(2) B $state_n(0) Y eco1_address_bit2]
 add_cell eco1_gate_ctrl_upper AND5x1_ASAP7_75t_L [list A eco1_address_low B eco1_address_high C $address_n(11) D $state_n(1) E $state_n(2) Y eco1_ctrl_upper]
@@ -188,8 +206,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
 detailed_placement
 check_placement -verbose
 
-# repair on the new cells and nets alone: every 1.0 cell and net is held, so sizing and buffers can
-# only touch what the ECO added
+# repair on the new cells and the nets that they touch: every 1.0 cell and every other net is held,
+# so repair can size new cells and buffer touched nets, and nothing else. Timing is repaired here on
+# estimated wires, and slew and load once the nets are routed and extracted, since the estimate
+# buffered twice as many nets as the extracted wires needed. Clock nets are left to the tree.
 set touched_pins {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -210,14 +230,19 @@ foreach pin $touched_pins {
     lappend endpoints $pin
   }
 }
-set new_nets {}
+set touched_nets {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend new_nets [[$iterm getNet] getName]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend touched_nets [$net getName]
     }
   }
 }
+foreach flop [concat $index [list $read_data_flop]] {
+  lappend touched_nets [[[$flop findITerm D] getNet] getName]
+}
+set touched_nets [lsort -unique $touched_nets]
 set held_cells {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] < 0 && ![[$inst getMaster] isFiller]} {
@@ -226,23 +251,24 @@ foreach inst [$block getInsts] {
 }
 set held_nets {}
 foreach net [$block getNets] {
-  if {[lsearch -exact $new_nets [$net getName]] < 0 && ![$net isSpecial]} {
+  if {[lsearch -exact -sorted $touched_nets [$net getName]] < 0 && ![$net isSpecial]} {
     lappend held_nets [$net getName]
   }
 }
 set_dont_touch [get_cells $held_cells]
 set_dont_touch [get_nets $held_nets]
 estimate_parasitics -placement
-repair_design
+utl::info FLW 984 "ECO 1: [llength $touched_nets] nets touched, [llength $endpoints] endpoints"
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning
 detailed_placement
 check_placement -verbose
+
+# the changed nets are routed globally and in detail and repaired on their extracted wires, with the
+# same holds, and the rows filled again
+source $::env(ECO_ROUTE_TCL)
 unset_dont_touch [get_cells $held_cells]
 unset_dont_touch [get_nets $held_nets]
 utl::info FLW 983 "ECO 1: [expr {[llength [$block getInsts]] - [llength $held_cells]}] cells after repair"
-
-# the changed nets are routed globally and in detail, and the rows filled again
-source $::env(ECO_ROUTE_TCL)
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 foreach inst $held {
@@ -251,7 +277,8 @@ foreach inst $held {
   }
 }
 
-# touched paths on the extracted wires
+# touched paths on the extracted wires, and every slew or load over its limit
+report_check_types -max_slew -max_capacitance -violators -digits 1
 foreach corner $::env(CORNERS) {
   report_checks -path_delay max -corner $corner -to [get_pins $endpoints] -group_path_count 5 -format end
   report_checks -path_delay min -corner $corner -to [get_pins $endpoints] -group_path_count 5 -format end
