@@ -73,8 +73,10 @@ start = "build/flow/mre_slice_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "a functional ECO on the routed release 1.0, which adds CTRL.TBL_AUTO_INC"
 
-# the plan of the ECO: 54 cells and the 102 nets that they add or touch, with room for a few hold
-# or slew buffers and for neighbours that the detailed router takes up again
+# the plan of the ECO: 54 cells and the 102 nets that they add or touch, with room for neighbours
+# that the detailed router takes up again, and for buffers on the touched nets. The first plan left
+# room for 6 buffers; trial layouts then showed the 1.0 registers that the ECO reads driving up to
+# 125 ps of slew on extracted wires, and repair on those wires buffered 9 nets, so the plan allows 12.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -85,7 +87,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 66
 
 [[goal]]
 figure = "nets_rerouted"
