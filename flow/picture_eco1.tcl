@@ -8,10 +8,18 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# the register block around the ECO's cells, which picture_mark.py outlines
+# the register block around the cells that the 1.0 layout lacks, which picture_mark.py outlines
+set start [open $::env(PICTURE_START_DEF)]
+set start_cells {}
+while {[gets $start line] >= 0} {
+  if {[regexp {^    - (\S+) (\S+) } $line -> name master] && ![string match FILLER_* $name]} {
+    dict set start_cells $name 1
+  }
+}
+close $start
 set cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match eco1_* [$inst getName]] || [string match *table_auto_increment* [$inst getName]]} {
+  if {![[$inst getMaster] isFiller] && ![dict exists $start_cells [$inst getName]]} {
     lappend cells $inst
   }
 }
