@@ -486,6 +486,22 @@ needs. In run signoff-r23 the largest difference was 12.0 ps pessimistic (hold o
 ``SS_aged``, 7.4 ps at FF) and the most optimistic 0.2 ps. The check fails on a model whose credit-input
 setup is 50 ps short (``make views_bad``).
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, ``CTRL.TBL_AUTO_INC`` (interface document,
+Table auto-increment), made as an ECO on the routed 1.0 block. Boot software can then load the 2,048
+table entries with one ``TBL_INDEX`` write followed by 2,048 ``TBL_DATA`` writes, instead of one index
+write per entry. Software written for 1.0 runs unchanged on 1.1, since the bit resets to 0 and a write
+of 0 to ``CTRL`` bit 1 keeps the 1.0 behaviour.
+
+For the parent nothing else changes. The ports, their pin shapes, their order on each edge and the
+outline are those of 1.0, which the ECO's sign-off holds as frozen, and no 1.0 cell moved. Scan chain 6
+is one flip-flop longer (472 against 471), with the new register between ``registers.ingress_enable``
+and ``registers.acknowledge_error``, and the netlist view holds the new order. ``make eco1_views`` builds
+the views of the 1.1 block into ``build/eco1/views`` with the same checks as ``make views``, and the
+parent takes those in place of the 1.0 views.
+
 Known limits
 ------------
 

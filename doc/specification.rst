@@ -490,7 +490,9 @@ The APB3 slave runs in ``apb_pclk`` and reaches the core registers through one f
 and acknowledge handshake, with a two-flip-flop synchronizer each way. Address, write data and
 direction are held stable from the request until the acknowledge has fallen. ``apb_pready`` stays
 low until the core answers. Table entries are written and read indirectly through ``TBL_INDEX`` and
-``TBL_DATA``, and the table unit performs the read-modify-write. It uses the odd phases, in which no
+``TBL_DATA``, and the table unit performs the read-modify-write. From release 1.1, ``CTRL.TBL_AUTO_INC``
+has each ``TBL_DATA`` access that ends without an error step the index (interface document, Table
+auto-increment). It uses the odd phases, in which no
 lookup reads a table macro, and acknowledges a write after the word is written back. The counters
 are 32 bits wide and run in ``clk``.
 
