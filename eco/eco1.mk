@@ -79,7 +79,8 @@ eco1_picture:
 	test -f $(ECO1_FLOW)/mre_slice_eco1.def || { echo "no ECO layout: make eco1 first"; exit 1; }
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(ECO1_FLOW)/mre_slice_eco1.def PICTURE_WIDTH=640 \
 	  PICTURE_START_DEF=$(FLOW_BUILD)/mre_slice_final.def \
-	  PICTURE_PNG=$(CURDIR)/doc/layout_eco1.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_eco1.tcl \
+	  PICTURE_PNG=$(CURDIR)/doc/layout_eco1.png PICTURE_ZOOM_PNG=$(CURDIR)/doc/layout_eco1_cells.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_eco1.tcl \
 	  > $(ECO1_FLOW)/layout_picture.log 2>&1 || { tail -20 $(ECO1_FLOW)/layout_picture.log; exit 1; }
-	$(or $(PYTHON_EXE),python3) flow/picture_mark.py doc/layout_eco1.png doc/layout_eco1.png.boxes
-	rm -f doc/layout_eco1.png.boxes
+	$(foreach png,doc/layout_eco1.png doc/layout_eco1_cells.png,\
+	  $(or $(PYTHON_EXE),python3) flow/picture_mark.py $(png) $(png).boxes && rm -f $(png).boxes &&) true

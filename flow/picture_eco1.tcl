@@ -8,7 +8,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# the register block around the cells that the 1.0 layout lacks, which picture_mark.py outlines
+# the cells that the 1.0 layout lacks, which picture_mark.py outlines
 set start [open $::env(PICTURE_START_DEF)]
 set start_cells {}
 while {[gets $start line] >= 0} {
@@ -39,17 +39,36 @@ set units [[ord::get_db_block] getDbUnitsPerMicron]
 set margin [expr {8 * $units}]
 set area [list [expr {double($left - $margin) / $units}] [expr {double($bottom - $margin) / $units}] \
   [expr {double($right + $margin) / $units}] [expr {double($top + $margin) / $units}]]
-save_image -width $::env(PICTURE_WIDTH) -area $area \
+set die [[ord::get_db_block] getDieArea]
+set die_area [list [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
+  [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+
+# the whole block with the placement density of its cells (macros count as full), so that a reader sees
+# where the logic sits; wires, supply and fill are left out
+gui::set_heatmap Placement ShowLegend 1
+gui::set_heatmap Placement GridX 4
+gui::set_heatmap Placement GridY 4
+gui::set_heatmap Placement rebuild
+save_image -width $::env(PICTURE_WIDTH) -area $die_area \
   -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} -display_option {{Nets/Signal} false} \
-  -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option {{Nets/Clock} false} -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option {{Heat Maps/Placement Density} true} \
   $::env(PICTURE_PNG)
 
-# the ECO's cells, in um, for the marks drawn over the picture
-set boxes [open $::env(PICTURE_PNG).boxes w]
-puts $boxes "area $area"
-foreach inst $cells {
-  set box [$inst getBBox]
-  puts $boxes "cell [$inst getName] [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}] \
-    [expr {double([$box xMax]) / $units}] [expr {double([$box yMax]) / $units}]"
+# the register block around the ECO's cells, with the cells and the routed wires
+save_image -width $::env(PICTURE_WIDTH) -area $area \
+  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} -display_option {{Nets/Signal} false} \
+  -display_option {{Instances/Physical/Fill cell} false} -display_option {{Heat Maps/Placement Density} false} \
+  $::env(PICTURE_ZOOM_PNG)
+
+# the ECO's cells, in um, for the marks drawn over each picture
+foreach {png shown} [list $::env(PICTURE_PNG) $die_area $::env(PICTURE_ZOOM_PNG) $area] {
+  set boxes [open $png.boxes w]
+  puts $boxes "area $shown"
+  foreach inst $cells {
+    set box [$inst getBBox]
+    puts $boxes "cell [$inst getName] [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}] \
+      [expr {double([$box xMax]) / $units}] [expr {double([$box yMax]) / $units}]"
+  }
+  close $boxes
 }
-close $boxes

@@ -26,9 +26,17 @@ def row(y):
     return min(height - 1, max(0, int(height - 1 - (y - bottom) * scale)))
 
 
+# a cell narrower than the smallest mark is outlined by a mark of that size around its middle
+smallest = 5
 for x0, y0, x1, y1 in cells:
     first, last = column(x0), column(x1)
     high, low = row(y1), row(y0)
+    if last - first < smallest:
+        middle = (first + last) // 2
+        first, last = max(0, middle - smallest // 2), min(width - 1, middle + smallest // 2)
+    if low - high < smallest:
+        middle = (high + low) // 2
+        high, low = max(0, middle - smallest // 2), min(height - 1, middle + smallest // 2)
     for thick in range(2):
         for x in range(first, last + 1):
             image.set_pixel(x, max(0, high - thick), red)
