@@ -37,7 +37,7 @@ views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(V
   $(VIEWS_WORK)/lef_read.pass $(VIEWS_WORK)/gds_read.pass views_lef_check views_model_check $(VIEWS_CLOCK_NETS)
 	@grep -h -E '^(PASS|FAIL|gds|spef|liberty)' $(VIEWS_WORK)/lef.log $(VIEWS_WORK)/gds.log $(VIEWS_WORK)/check_*.log
 	@grep -h -E '^(lef read|gds read|PASS lef|PASS gds)' $(VIEWS_WORK)/lef_read.log $(VIEWS_WORK)/gds_read.log
-	@grep -h -E '^(clock nets|worst transition|trunk nets|nets outside)' $(VIEWS_WORK)/clock_nets.log
+	@grep -h -E '^(clock nets|worst transition|trunk nets|nets outside|parasitics)' $(VIEWS_WORK)/clock_nets.log
 	@ls -l $(VIEWS_DIR) | grep -v -e '^total' -e ' work$$'
 
 $(VIEWS_FINAL).odb $(VIEWS_FINAL).gds $(VIEWS_FINAL).v:

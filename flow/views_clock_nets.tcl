@@ -15,7 +15,20 @@ foreach library $::env(VIEWS_LIBS) {
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_SPEF)
-report_worst_slack -max
+
+# which extraction the transitions rest on: the file and the program named in its header
+proc spef_program {path} {
+  set file [open $path]
+  set program unknown
+  for {set line 0} {$line < 20 && [gets $file text] >= 0} {incr line} {
+    if {[regexp {^\*(PROGRAM|VERSION) (.*)$} $text -> key value]} {
+      set program [expr {$program eq "unknown" ? $value : "$program $value"}]
+    }
+  }
+  close $file
+  return $program
+}
+set parasitics "[file tail $::env(VIEWS_SPEF)], written by [spef_program $::env(VIEWS_SPEF)]"
 
 proc is_sink {master} {
   return [expr {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]}]
@@ -213,6 +226,7 @@ set unreached [lsearch -all -inline -exact -index 0 $rows -]
 set rows [lsort -integer -index 0 [lsearch -all -inline -not -exact -index 0 $rows -]]
 set report [open $::env(VIEWS_REPORT) w]
 puts $report "# clock nets of the routed block at $corner: transition in ps, wire length in um"
+puts $report "# parasitics: $parasitics"
 puts $report [join [concat {level net clock role transition} $metals {total flag}] "\t"]
 set counts [dict create trunk 0 leaf 0]
 foreach row [concat $rows $unreached] {
@@ -234,7 +248,8 @@ set summary [list \
   [format "worst transition at %s: %.1f ps on %s, limit %.0f ps" $corner $worst_transition $worst_net $transition_limit] \
   [format "trunk nets: %d, longest run below M6 %.2f um on %s, limit %.1f um" [dict get $counts trunk] \
     $longest_trunk_stub $longest_trunk_net $stub_limit_um] \
-  "nets outside the rules: $failures"]
+  "nets outside the rules: $failures" \
+  "parasitics: $parasitics"]
 puts $report ""
 foreach line $summary {
   puts $report "# $line"

@@ -9,14 +9,32 @@ set trunk_layers {M6 M7}
 # pin access leaves short stubs below M6 at both ends of a trunk net; a longer run is a routing fault
 set stub_limit_um 1.0
 
-# timing at one corner with the extracted parasitics
+# clock arrivals and transitions at one corner with the extracted parasitics, and the constraints read
+# as the worst-path report reads them: the tree is built, so port budgets count from the mean clock
+# arrival. The report prints no slack: slack is the sign-off's and the worst-path report's.
 foreach lib $::env(OWN_LIBS) {
   read_liberty $lib
 }
+read_spef $::env(OWN_SPEF)
+set ::clock_tree_built 1
 read_sdc $::env(OWN_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(OWN_SPEF)
-report_worst_slack -max
+# arrivals are read from pins below, so the timing graph is built here, with no slack printed
+sta::find_timing -full_update
+
+# which extraction the figures rest on: the file and the program named in its header
+proc spef_program {path} {
+  set file [open $path]
+  set program unknown
+  for {set line 0} {$line < 20 && [gets $file text] >= 0} {incr line} {
+    if {[regexp {^\*(PROGRAM|VERSION) (.*)$} $text -> key value]} {
+      set program [expr {$program eq "unknown" ? $value : "$program $value"}]
+    }
+  }
+  close $file
+  return $program
+}
+puts "parasitics: $::env(OWN_SPEF), written by [spef_program $::env(OWN_SPEF)]"
 
 proc is_sink {master} {
   return [expr {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]}]

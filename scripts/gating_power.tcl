@@ -47,9 +47,11 @@ if {$gated_pct < $gated_limit_pct} {
 foreach lib $::env(OWN_LIBS) {
   read_liberty $lib
 }
+read_spef $::env(OWN_SPEF)
+# the constraints as the worst-path report reads them, with the tree built
+set ::clock_tree_built 1
 read_sdc $::env(OWN_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(OWN_SPEF)
 
 # standard-cell power is the sequential, combinational and clock groups; macros and pads are left out
 proc captured {command} {

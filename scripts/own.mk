@@ -70,7 +70,7 @@ clock_run = OWN_CORNER=$(1) OWN_LIBS="$(OWN_CORNER_LIBS_$(1)) $(call kit_list,KI
 	$(OWN_RUN) scripts/clock_report.tcl > $(3) 2>&1
 
 clock_corner = $(call clock_run,$(1),$(OWN_SDC),$(OWN_BUILD)/clock_$(1).log,$(if $(filter SS_aged,$(1)),$(OWN_BUILD)/clock_nets.tsv)) || failed=1; \
-	grep -E '^(FIGURE|PASS|FAIL|clock|trunk|error|worst)' $(OWN_BUILD)/clock_$(1).log;
+	grep -E '^(FIGURE|PASS|FAIL|clock|trunk|error|worst|parasitics)' $(OWN_BUILD)/clock_$(1).log;
 
 own_clock_report: $(OWN_BUILD)/mre_slice_final.spef
 	@failed=0; $(foreach corner,SS_aged TT FF,$(call clock_corner,$(corner))) \
