@@ -20,9 +20,8 @@ $(ECO1_SOURCES): $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	done
 	touch $@
 
-# the patched RTL synthesized, which the ECO's layout is proved against
-
-
+# the patched RTL synthesized, which the ECO's layout is proved against, is eco1_synth in the tools'
+# make include
 
 # the layout stage: a variant of the stock flow's work folder that starts from the routed 1.0 database
 ECO1_FLOW = $(ECO1_DIR)/flow
@@ -63,6 +62,25 @@ eco1_worst_paths:
 eco1_views:
 	$(MAKE) --no-print-directory views VIEWS_FINAL=$(abspath $(ECO1_FLOW))/mre_slice_eco1 VIEWS_DIR=$(ECO1_DIR)/views
 
+# the worst setup and hold paths into the registers that the ECO touched, through its cells and overall,
+# in func at the slow and fast corners, on the 1.0 layout and on the ECO's, each with its own extraction
+ECO1_TOUCHED = $(ECO1_DIR)/touched
+touched_run = OWN_MODE=func OWN_CORNER=$(2) OWN_LIBS="$(OWN_CORNER_LIBS_$(2)) $(call kit_list,KIT_MACRO_LIBS)" \
+	OWN_DEF=$(3).def OWN_SPEF=$(4) OWN_SDC=constraints/mre_slice_func.sdc TOUCHED_LIST=$(ECO1_TOUCHED)/endpoints.txt \
+	TOUCHED_START_DEF=$(5) $(OWN_RUN) scripts/touched_paths.tcl > $(ECO1_TOUCHED)/$(1)_$(2).log 2>&1 \
+	|| { tail -5 $(ECO1_TOUCHED)/$(1)_$(2).log; exit 1; }; \
+	echo "== $(1) at $(2)"; grep -E '^(touched|not in|worst)' $(ECO1_TOUCHED)/$(1)_$(2).log;
+
+.PHONY: eco1_touched_paths
+
+eco1_touched_paths:
+	$(MAKE) --no-print-directory build/own/mre_slice_final.spef
+	$(MAKE) --no-print-directory $(ECO1_DIR)/own/mre_slice_final.spef $(ECO1_OWN)
+	@mkdir -p $(ECO1_TOUCHED)
+	@$(foreach corner,SS_aged FF,\
+	  $(call touched_run,eco1,$(corner),$(ECO1_FLOW)/mre_slice_eco1,$(ECO1_DIR)/own/mre_slice_final.spef,$(FLOW_BUILD)/mre_slice_final.def) \
+	  $(call touched_run,r1.0,$(corner),$(FLOW_BUILD)/mre_slice_final,build/own/mre_slice_final.spef,))
+
 # function checks of the patched copy, beside those of 1.0
 ECO1_SIGNOFF_CONFIG = signoff/mre_slice_eco1.toml
 ECO1_CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -72,7 +90,7 @@ ECO1_CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-eco1-function: kit eco1_sources
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(ECO1_CI_CHECKS) --out build/signoff/ci_eco1_function
 
-# the register block around the ECO's cells, each outlined, for doc/
+# the whole block's placement density and the register block's cells, with the ECO's cells outlined, for doc/
 .PHONY: eco1_picture
 
 eco1_picture:
