@@ -514,7 +514,13 @@ The abstract obstructs M1 to M7 over the whole die, with no cut-outs at the pins
 edge and are reached from outside it. No parent route into the abstract has been tried.
 
 The platform's extraction rules hold one process corner, so the SPEF of every corner carries the
-same parasitics.
+same parasitics. The hand-off SPEF and the clock-net report read the router's extraction of the routed
+database, which prices exactly the nets that can decide timing or a limit and reads the rest within about
+2%, their couplings counted as ground. The project's own checks (clock skew, insertion and transition,
+standby power, worst paths) read OpenROAD's extraction of the final DEF with the same rules. The two give
+one layout slightly different figures: the worst clock transition of r23 is 44.8 ps in the clock-net
+report and 45.1 ps in the own clock report, and each report names the extraction that it read. The
+sign-off command runs an extraction of its own, and its figures are the ones judged against the limits.
 
 DRC is judged on the windows that the sign-off command samples, 94 of the die's 468 in run
 signoff-r23. The markers of 13 rules that stock blocks break too (72,688 in that run) are not
