@@ -20,3 +20,24 @@ mre_slice,setup_slack_ns,0.11213
 mre_slice,synth_cells,34397
 mre_slice,timed_endpoints,32862
 mre_slice,wire_length_um,691633
+mre_slice_eco1,bench_cycles,14990
+mre_slice_eco1,bench_egress_gbps,460.8
+mre_slice_eco1,bench_idle_end_ns,23081.6
+mre_slice_eco1,bench_idle_start_ns,9749.6
+mre_slice_eco1,bench_ingress_gbps,460.8
+mre_slice_eco1,bench_lone_cell_latency_cycles,16
+mre_slice_eco1,bench_workload_end_ns,13909.2
+mre_slice_eco1,bench_workload_start_ns,9465.2
+mre_slice_eco1,cell_area_um2,7140.39
+mre_slice_eco1,core_area_um2,42719.4
+mre_slice_eco1,die_area_um2,43635.4
+mre_slice_eco1,excepted_endpoints,328
+mre_slice_eco1,exceptions,10
+mre_slice_eco1,hold_slack_ns,0.012558
+mre_slice_eco1,max_delays_ns,11.111
+mre_slice_eco1,period_ns,1.111
+mre_slice_eco1,power_mw,87.4321
+mre_slice_eco1,setup_slack_ns,0.114293
+mre_slice_eco1,synth_cells,34419
+mre_slice_eco1,timed_endpoints,32866
+mre_slice_eco1,wire_length_um,692247
