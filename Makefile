@@ -24,7 +24,10 @@ help:
 	@echo "make ci        the checks that run on every landing"
 	@echo "make synth     synthesis into build/synth"
 	@echo "make groute    floorplan, placement and global route into build/flow"
+	@echo "make final     the routed 1.0 layout alone into build/flow"
 	@echo "make eco1      ECO 1 on the routed 1.0 layout into build/eco1/flow"
+	@echo "make eco1_own_checks, eco1_views, eco1_touched_paths, eco1_picture"
+	@echo "               own checks, views, touched-path report and pictures of the ECO's layout"
 	@echo "make signoff   every stage, 1.0 and then ECO 1, and the whole sign-off of both"
 	@echo "make model     the Murphi models (not in CI)"
 
