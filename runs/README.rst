@@ -249,6 +249,76 @@ and macros in um2.
      - 21,947
      - 53,537
      - 009
+   * - r24
+     - GDS, the 1.0 layout rebuilt beside ECO 1
+     - +109.8
+     - 0
+     - +34.3 / +12.7
+     - 3 over reserve
+     - 0
+     - 21,947
+     - 53,537
+     - 010
+   * - eco1-t6
+     - ECO 1 trial, sign-off in part: electrical failed
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - 53,591
+     - 010
+   * - eco1-t10
+     - ECO 1, GDS
+     - +109.9
+     - 0
+     - - / +12.6
+     - 4 over reserve
+     - 0
+     - 21,954
+     - 53,600
+     - 010
+   * - signoff-r24
+     - whole sign-off of 1.0, PASS
+     - +112.1
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,947
+     - 53,537
+     - 010
+   * - signoff-eco1
+     - whole sign-off of ECO 1, PASS
+     - +114.3
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,954
+     - 53,600
+     - 010
+   * - release-r24
+     - release sign-off of 1.0 rebuilt, PASS
+     - +112.1
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,947
+     - 53,537
+     - 010
+   * - release-eco1
+     - release sign-off of ECO 1, PASS
+     - +114.3
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,954
+     - 53,600
+     - 010
 
 An overflow "over reserve" counts tracks beyond the capacity that the router's layer adjustments leave,
 with real tracks still free on every such edge.
