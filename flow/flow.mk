@@ -7,13 +7,15 @@ FLOW_NETLIST ?= $(FLOW_PROJECT)/build/synth/mre_slice.v
 # the netlist named by its full path is the synthesis target, so a changed RTL reaches the flow
 $(FLOW_NETLIST): $(SYNTH_DIR)/$(TOP).v ;
 FLOW_SDC ?= $(FLOW_PROJECT)/constraints/mre_slice_func.sdc
+# the layout settings; a speed grade names its own, which start from these
+FLOW_CONFIG ?= $(FLOW_PROJECT)/flow/config.mk
 PICTURE_TOOL ?= openroad
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 ORFS_WORK = $(FLOW_BUILD)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/mre_slice/$(FLOW_VARIANT)
 ORFS_MAKE = cd $(ORFS_WORK) && $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 ROUTER_RUN = $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit

@@ -94,15 +94,22 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_FINAL).gds $(VIEWS_DIR)/$(TOP).lef
 $(VIEWS_DIR)/$(TOP).v: $(VIEWS_FINAL).v | $(VIEWS_WORK)/
 	cp $< $@
 
-# the constraints of each mode as the routed design resolves them, with no script of their own
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEWS_FINAL).odb $(KIT_DIR)/kit.mk flow/views_sdc.tcl | $(VIEWS_WORK)/
-	@echo "views: constraints $@"
-	@$(VIEWS_ENV) VIEWS_MODE_SDC=$< VIEWS_SDC=$@ \
-	  VIEWS_CORNER_LIBS="$(foreach corner,$(VIEWS_CORNERS),$(corner) {$(views_libs_$(corner))})" \
-	  $(VIEWS_ROUTER) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || { rm -f $@; tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+# the constraints of each mode as the routed design resolves them, with no script of their own.
+# A speed grade names its own functional constraints.
+VIEWS_FUNC_SDC ?= constraints/$(TOP)_func.sdc
+views_mode_sdc = $(if $(filter func,$(1)),$(VIEWS_FUNC_SDC),constraints/$(TOP)_$(1).sdc)
+
+define views_sdc_rule
+$(VIEWS_DIR)/$(TOP)_$(1).sdc: $(call views_mode_sdc,$(1)) $(VIEWS_FINAL).odb $(KIT_DIR)/kit.mk flow/views_sdc.tcl | $(VIEWS_WORK)/
+	@echo "views: constraints $$@"
+	@$$(VIEWS_ENV) VIEWS_MODE_SDC=$$< VIEWS_SDC=$$@ \
+	  VIEWS_CORNER_LIBS="$$(foreach corner,$$(VIEWS_CORNERS),$$(corner) {$$(views_libs_$$(corner))})" \
+	  $$(VIEWS_ROUTER) flow/views_sdc.tcl > $$(VIEWS_WORK)/sdc_$(1).log 2>&1 || { rm -f $$@; tail -20 $$(VIEWS_WORK)/sdc_$(1).log; exit 1; }
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc_rule,$(mode))))
 
 # the timing models take the functional constraints without the port drivers
-$(VIEWS_WORK)/model.sdc: constraints/$(TOP)_func.sdc | $(VIEWS_WORK)/
+$(VIEWS_WORK)/model.sdc: $(VIEWS_FUNC_SDC) | $(VIEWS_WORK)/
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 

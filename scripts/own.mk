@@ -99,17 +99,31 @@ $(OWN_BUILD)/power/%.vcd: $(OWN_BUILD)/cells.v $(OWN_FINAL).v $(OWN_TB)/mre_slic
 	  $@.raw > $@
 	rm -f $@.raw
 
-power_run = OWN_LIBS="$(call kit_list,KIT_TT_LIBS) $(call kit_list,KIT_MACRO_LIBS)" OWN_DEF=$(OWN_FINAL).def \
+# standard-cell power at TT, where the targets are judged, and at SS_aged, where it is only reported
+power_run = OWN_CORNER=$(1) OWN_LIBS="$(OWN_CORNER_LIBS_$(1)) $(or $(4),$(call kit_list,KIT_MACRO_LIBS))" OWN_DEF=$(OWN_FINAL).def \
 	OWN_SPEF=$(OWN_BUILD)/mre_slice_final.spef OWN_SDC=$(OWN_SDC) OWN_VCD_SCOPE=mre_slice_tb/dut \
-	OWN_WORKLOAD_VCD=$(OWN_BUILD)/power/workload.vcd OWN_IDLE_VCD=$(1) $(OWN_RUN) scripts/gating_power.tcl > $(2) 2>&1
+	OWN_WORKLOAD_VCD=$(OWN_BUILD)/power/workload.vcd OWN_IDLE_VCD=$(2) $(OWN_RUN) scripts/gating_power.tcl > $(3) 2>&1
+
+power_corner = $(call power_run,$(1),$(OWN_BUILD)/power/idle.vcd,$(2)) || failed=1; \
+	grep -E '^(FIGURE|PASS|FAIL|gated|standby|weakness|error|workload|idle)' $(2);
 
 own_gating_power: $(OWN_BUILD)/mre_slice_final.spef $(OWN_BUILD)/power/workload.vcd $(OWN_BUILD)/power/idle.vcd
-	@$(call power_run,$(OWN_BUILD)/power/idle.vcd,$(OWN_BUILD)/gating_power.log); status=$$?; \
-	grep -E '^(FIGURE|PASS|FAIL|gated|standby|error|workload|idle)' $(OWN_BUILD)/gating_power.log; exit $$status
+	@failed=0; $(call power_corner,TT,$(OWN_BUILD)/gating_power.log) \
+	$(call power_corner,SS_aged,$(OWN_BUILD)/gating_power_ss_aged.log) \
+	test $$failed -eq 0 && echo PASS || { echo FAIL; exit 1; }
 
-own_gating_power_bad: $(OWN_BUILD)/mre_slice_final.spef $(OWN_BUILD)/power/workload.vcd
-	-@$(call power_run,$(OWN_CASES)/own_gating_power/idle.vcd,$(OWN_BUILD)/gating_power_bad.log)
+# the second case reads a register file library stripped of its memory and interface timing, which moves
+# the macro's leakage into the cell groups
+OWN_PLAIN_MACRO = $(OWN_BUILD)/fakeregfile_128x64_plain.lib
+plain_macro_libs = $(filter-out %/fakeregfile_128x64.lib,$(call kit_list,KIT_MACRO_LIBS)) $(OWN_PLAIN_MACRO)
+
+own_gating_power_bad: $(OWN_BUILD)/mre_slice_final.spef $(OWN_BUILD)/power/workload.vcd $(OWN_BUILD)/power/idle.vcd
+	-@$(call power_run,TT,$(OWN_CASES)/own_gating_power/idle.vcd,$(OWN_BUILD)/gating_power_bad.log)
 	$(call expect_failure,$(OWN_BUILD)/gating_power_bad.log,$(OWN_CASES)/own_gating_power/expected.txt)
+	@sed -e '/^ *memory() *{/,/}/d' -e '/interface_timing/d' $(KIT_DIR)/fakeregfile_128x64.lib > $(OWN_PLAIN_MACRO)
+	@! grep -qE 'memory\(\)|interface_timing' $(OWN_PLAIN_MACRO) || { echo "$(OWN_PLAIN_MACRO) not stripped"; exit 1; }
+	-@$(call power_run,TT,$(OWN_BUILD)/power/idle.vcd,$(OWN_BUILD)/gating_power_leakage_bad.log,$(plain_macro_libs))
+	$(call expect_failure,$(OWN_BUILD)/gating_power_leakage_bad.log,$(OWN_CASES)/own_gating_power_leakage/expected.txt)
 
 own_slvt_share:
 	@mkdir -p $(OWN_BUILD)
@@ -155,12 +169,24 @@ own_gating_idle_bad:
 
 # worst setup and hold paths of each mode at the slow and fast corners, named in the run records
 worst_paths_run = OWN_MODE=$(1) OWN_CORNER=$(2) OWN_LIBS="$(OWN_CORNER_LIBS_$(2)) $(call kit_list,KIT_MACRO_LIBS)" \
-	OWN_DEF=$(OWN_FINAL).def OWN_SPEF=$(OWN_BUILD)/mre_slice_final.spef OWN_SDC=constraints/mre_slice_$(1).sdc \
+	OWN_DEF=$(OWN_FINAL).def OWN_SPEF=$(OWN_BUILD)/mre_slice_final.spef OWN_SDC=$(if $(filter func,$(1)),$(OWN_SDC),constraints/mre_slice_$(1).sdc) \
 	$(OWN_RUN) scripts/worst_paths.tcl > $(OWN_BUILD)/worst_paths_$(1)_$(2).log 2>&1 \
 	&& test "$$(tail -1 $(OWN_BUILD)/worst_paths_$(1)_$(2).log)" = PASS || failed=1; \
 	grep -E '^(setup|hold|error|  )' $(OWN_BUILD)/worst_paths_$(1)_$(2).log;
 
-.PHONY: worst_paths
+# the same groups on the placed layout, with ideal clocks and estimated wires, before the tree is built
+OWN_PLACED = $(FLOW_BUILD)/mre_slice_place
+placed_run = OWN_MODE=func OWN_CORNER=$(1) OWN_LIBS="$(OWN_CORNER_LIBS_$(1)) $(call kit_list,KIT_MACRO_LIBS)" \
+	OWN_DEF=$(OWN_PLACED).def OWN_SPEF=placement OWN_SDC=$(OWN_SDC) \
+	$(OWN_RUN) scripts/worst_paths.tcl > $(FLOW_BUILD)/placed_paths_$(1).log 2>&1 \
+	&& test "$$(tail -1 $(FLOW_BUILD)/placed_paths_$(1).log)" = PASS || failed=1; \
+	grep -E '^(setup|hold|error|  )' $(FLOW_BUILD)/placed_paths_$(1).log;
+
+.PHONY: worst_paths placed_paths
+
+placed_paths:
+	@test -f $(OWN_PLACED).def || { echo "no placed layout: make place first"; exit 1; }
+	@failed=0; $(foreach corner,SS_aged FF,$(call placed_run,$(corner))) test $$failed -eq 0
 
 worst_paths: $(OWN_BUILD)/mre_slice_final.spef
 	@failed=0; $(foreach mode,func shift,$(foreach corner,SS_aged FF,$(call worst_paths_run,$(mode),$(corner)))) \

@@ -7,10 +7,17 @@ set count 10
 foreach lib $::env(OWN_LIBS) {
   read_liberty $lib
 }
-read_spef $::env(OWN_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(OWN_SDC)
-set_propagated_clock [all_clocks]
+# a placed layout has no tree and no extraction yet: ideal clocks and wires estimated from placement
+if {$::env(OWN_SPEF) eq "placement"} {
+  read_sdc $::env(OWN_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(OWN_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(OWN_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 proc is_port {pin} {
   return [expr {[llength [get_ports -quiet [get_full_name $pin]]] > 0}]
