@@ -13,6 +13,7 @@ include flow/views.mk
 include flow/signoff.mk
 include scripts/own.mk
 include eco/eco1.mk
+include grade1g/grade1g.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/mre_slice.toml
@@ -28,7 +29,11 @@ help:
 	@echo "make eco1      ECO 1 on the routed 1.0 layout into build/eco1/flow"
 	@echo "make eco1_own_checks, eco1_views, eco1_touched_paths, eco1_picture"
 	@echo "               own checks, views, touched-path report and pictures of the ECO's layout"
-	@echo "make signoff   every stage, 1.0 and then ECO 1, and the whole sign-off of both"
+	@echo "make grade1g_final, grade1g_views, grade1g_own_checks"
+	@echo "               the 1 GHz grade's layout, hand-off views and own checks into build/1g"
+	@echo "make grade1g_footprint, grade1g_placed_paths, grade1g_worst_paths, grade1g_pictures"
+	@echo "               the grade's abstract against 1.0's, its timing by group and its pictures"
+	@echo "make signoff   every stage of 1.0, ECO 1 and the 1 GHz grade, and the whole sign-off of each"
 	@echo "make model     the Murphi models (not in CI)"
 
 # function: lock, design description, bench, coverage and mutants on the RTL
@@ -39,7 +44,7 @@ ci-function: kit
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/mre_slice_place.def --out build/signoff/ci_early
 
-CI_STEPS = ci-function ci-eco1-function kit_check kit_check_bad own_gating_idle own_gating_idle_bad synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad
+CI_STEPS = ci-function ci-eco1-function ci-grade1g-function grade1g_constraints_check grade1g_constraints_check_bad kit_check kit_check_bad own_gating_idle own_gating_idle_bad synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad
 
 # every step runs, and the closing line counts them
 ci:
