@@ -2,14 +2,16 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
-SIGNOFF_STAGES = kit synth groute final views eco1_sources eco1_synth eco1 eco1_views
-SIGNOFF_FRESH = $(KIT_DIR) $(SYNTH_DIR) $(FLOW_BUILD) $(VIEWS_DIR) $(BUILD)/eco1
+SIGNOFF_STAGES = kit synth groute final views eco1_sources eco1_synth eco1 eco1_views \
+  grade1g_sources grade1g_synth grade1g_final grade1g_views grade1g_footprint
+SIGNOFF_FRESH = $(KIT_DIR) $(SYNTH_DIR) $(FLOW_BUILD) $(VIEWS_DIR) $(BUILD)/eco1 $(BUILD)/1g
 
 .PHONY: signoff
 
-# every stage is rebuilt in order, since each reads the last one's files: release 1.0 and then ECO 1
-# on its routed database. Each is signed off with its own configuration, one after the other, and the
-# project's own checks run whatever the sign-off command says, so that one run shows every miss.
+# every stage is rebuilt in order, since each reads the last one's files: release 1.0, ECO 1 on its
+# routed database, and the 1 GHz grade, whose frozen check and abstract compare against 1.0. Each is
+# signed off with its own configuration, one after the other, and the project's own checks run
+# whatever the sign-off command says, so that one run shows every miss.
 signoff:
 	rm -rf $(SIGNOFF_FRESH)
 	for stage in $(SIGNOFF_STAGES); do \
@@ -21,4 +23,6 @@ signoff:
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mre_slice_eco1 --record || status=1; \
 	$(MAKE) --no-print-directory eco1_own_checks || status=1; \
+	$(SIGNOFF) run $(GRADE1G_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mre_slice_1g --record || status=1; \
+	$(MAKE) --no-print-directory grade1g_own_checks || status=1; \
 	exit $$status
