@@ -153,3 +153,43 @@ that covers it. A later change to the architecture is reviewed in the same way a
      - Testbench run ``reset_race``, with a one-cycle ``rst_n`` pulse at each ``clk`` phase within an
        ``apb_pclk`` period and a table write or read starting zero to five ``apb_pclk`` cycles later,
        each refused, with ``TBL_INDEX`` and the table read back.
+   * - DR-16
+     - serious
+     - The 1 GHz grade sends two copies every four cycles, but the testbench turns copies into Gb/s at
+       a fixed 0.9 GHz, so it prints 460.8 Gb/s and fails the grade's 512.0 Gb/s goals.
+     - The grade's testbench carries one further patch that takes the rate from the clock period of
+       the run and changes nothing else. At 1.111 ns it still prints 460.8 Gb/s.
+     - Testbench runs ``workload`` and ``fanout_one`` of the grade at 1.000 ns (512.0 Gb/s), and of
+       the 900 MHz configurations unchanged.
+   * - DR-17
+     - serious
+     - Standby is judged at ``TT``, where SLVT leakage is small, so the standby budget never counts
+       SLVT against the 1 GHz grade's timing. At 100 C the 900 MHz layout's standby is estimated
+       near 18% of full load.
+     - The specification states the corner (``TT``, as released) and its reason, and the ratio is
+       also reported at ``SS_aged`` with each flavour's leakage, for the 1.1 layout and the grade. A
+       figure over 15% there is listed as a weakness. SLVT is spent path by path.
+     - The own standby check at ``TT`` (target) and at ``SS_aged`` (report) on the 1.1 and 1 GHz
+       layouts.
+   * - DR-18
+     - minor
+     - The outline goal bounds the area from above only, so a smaller or reshaped die would pass
+       while the grade must take the 900 MHz slot.
+     - The grade's limits bound the die area from both sides, and its sign-off holds ports, pins,
+       pin order and outline as frozen against the routed 900 MHz database.
+     - Goal ``die_area_um2`` and the frozen check of ``mre_slice_1g``, and ``make grade1g_footprint``
+       on the two abstracts.
+   * - DR-19
+     - minor
+     - The APB crossing is bounded to one 900 MHz period, 1,111 ps. Copied into the grade, the bound
+       would be 111 ps looser than its reason.
+     - The grade's functional constraints bound the crossing to one core period, 1,000 ps. They are
+       written from the 900 MHz constraints by a script that changes only the period and the bound.
+     - The grade's constraints, their check against the derivation in CI, and the sign-off's
+       constraint and slack checks.
+   * - DR-20
+     - minor
+     - The outline is fixed and the routed design may reach 53% of the core, which leaves about
+       690 um2, 10% of the standard-cell area, for resynthesis, buffering and hold repair.
+     - The cell area is compared with that room at the first placement, before routing.
+     - The grade's run record (placement and routed utilization) and the own outline check.

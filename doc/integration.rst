@@ -502,6 +502,52 @@ and ``registers.acknowledge_error``, and the netlist view holds the new order. `
 the views of the 1.1 block into ``build/eco1/views`` with the same checks as ``make views``, and the
 parent takes those in place of the 1.0 views.
 
+Speed grade 1 GHz
+-----------------
+
+The 1 GHz grade, ``mre_slice_1g``, has the function of release 1.1 and takes the same slot in the
+parent as the 900 MHz grade. Its abstract has the same outline and the same 1,168 pins, each with the
+same layer and shapes and in the same order on each edge, so one footprint serves both grades.
+``make grade1g_footprint`` compares the two abstracts pin by pin and fails on a pin moved by one track
+(``make grade1g_footprint_bad``). The grade is laid out anew, so its cells, macro placement, supply grid
+and tree are its own, and the parent takes its own views in place of the 900 MHz views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 900 MHz grade
+     - 1 GHz grade
+   * - ``clk`` in ``func``
+     - 1.111 ns
+     - 1.000 ns
+   * - APB crossing bound
+     - 1,111 ps
+     - 1,000 ps
+   * - inside the slice for ``ingN_*``, ``rst_n``, scan
+     - 576 ps
+     - 465 ps
+   * - inside the slice for ``egrN_*``
+     - 521 ps
+     - 410 ps
+   * - inside the slice for ``crd_return``
+     - 466 ps
+     - 355 ps
+   * - functional constraints
+     - ``constraints/mre_slice_func.sdc``
+     - ``constraints/mre_slice_1g_func.sdc``
+   * - views
+     - ``build/views`` (1.0), ``build/eco1/views`` (1.1)
+     - ``build/1g/views``
+
+The budgets outside the slice, the clock and data transition limits, the drivers and loads, the APB
+clock and the ``shift`` mode are the same in both grades. The grade's functional constraints are
+written from the 900 MHz constraints by ``constraints/derive_grade.py``, which changes only the core
+period and the crossing bound, and CI checks that the committed file is that derivation. The grade's
+scan chains hold the same flip-flops as release 1.1 in another order, so scan patterns are generated
+from the grade's own netlist view. Its timing models are checked against the block at all three
+corners, and its clock-net report, SPEF and netlist are its own.
+
 Known limits
 ------------
 

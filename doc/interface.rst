@@ -6,6 +6,16 @@ The slice takes cells on two ingress ports and sends their copies on two egress 
 APB3 slave in ``apb_pclk``. The order rule and the cycle budget behind the ports are in the
 specification.
 
+Speed grades
+------------
+
+The slice comes in two speed grades with the same ports, registers and behaviour in cycles. The
+900 MHz grade (releases 1.0 and 1.1) runs ``clk`` at 1.111 ns and the 1 GHz grade (``mre_slice_1g``)
+at 1.000 ns, with the function of release 1.1. The external budgets below are the same for both, so
+the 1 GHz grade leaves 111 ps less inside the slice. The egress and ingress throughput rises with the
+clock from 460.8 to 512.0 Gb/s, and a lone cell still leaves within 20 cycles. The APB clock stays at
+100 MHz and must be no faster than ``clk`` in either grade.
+
 Ports
 -----
 
@@ -30,7 +40,7 @@ registers, and the minimum is 0 ps. Every port is driven by, or loads, ``BUFx4_A
      -
      - south
      -
-     - core clock, 900 MHz in ``func``, 100 MHz in ``shift``
+     - core clock, 900 MHz in ``func`` (1 GHz in the 1 GHz grade), 100 MHz in ``shift``
    * - ``rst_n``
      - 1
      - in

@@ -781,3 +781,45 @@ where timing needs it and stays at or below 28% of the cells.
    * - outline and utilization
      - 1.5:1, 52% within one point
      - project script
+
+Speed grade 1 GHz
+-----------------
+
+A second speed grade, ``mre_slice_1g``, runs ``clk`` at 1.000 ns in ``func`` for fabric links of up to
+58.9 Gb/s. It has the function of release 1.1 and is laid out anew from the same RTL at the shorter
+period. Its ports, pins, pin order and outline are those of the 900 MHz grade, so either grade takes
+the same slot in the parent. Every target above holds for it, with the changes below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 900 MHz grade
+     - 1 GHz grade
+   * - ``clk`` in ``func``
+     - 1.111 ns
+     - 1.000 ns
+   * - APB crossing bound, one core period
+     - 1,111 ps
+     - 1,000 ps
+   * - egress and ingress throughput
+     - at least 460.8 Gb/s
+     - at least 512.0 Gb/s
+   * - macro power for IR drop (``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_128x64``)
+     - 4.0, 2.5 and 2.0 mW
+     - 4.45, 2.78 and 2.23 mW
+   * - outline
+     - 1.5:1
+     - 255.31 by 170.91 um, the 900 MHz outline exactly
+
+The throughput is the same two copies every four cycles, 2 x 1024 bits x 1.0 GHz / 4 = 512.0 Gb/s, and
+the testbench takes the rate from the clock period of the run. The macro powers are those of the
+900 MHz grade scaled with the clock and rounded up. The APB clock, the shift clocks, the port budgets
+outside the slice, uncertainty, transitions, skew, insertion, the trunk layers, SLVT share, gated
+share, standby, utilization, IR drop and latency in cycles are unchanged.
+
+Standby power is judged at ``TT`` for both grades, because the budget measures how much of the clocked
+logic the gates stop at the conditions where full-load power is quoted. At 25 C leakage is a small part
+of standby. At 100 C junction LVT and SLVT leakage are roughly 10 and 6 times higher, so the standby
+ratio is also reported at ``SS_aged`` with the leakage of each flavour, and a figure over 15% there is
+listed as a weakness of the layout.
