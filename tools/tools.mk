@@ -93,7 +93,7 @@ equiv-place-bad: place_netlist tools/eqcheck.yaml
 	@echo "eqcheck finds the changed port as expected"
 
 # the tools that the flow and the checks call
-TOOLS_NEEDED = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) signoff verilator openroad klayout
+TOOLS_NEEDED = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) signoff verilator openroad klayout sby
 
 tools-present:
 	@missing=0; for tool in $(TOOLS_NEEDED); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; done; \
