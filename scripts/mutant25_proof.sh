@@ -1,0 +1,50 @@
+#!/bin/bash
+# Proves a mutated register block equal to the original in the miter of scripts/mutant25_miter.sv.
+# The last line is PASS only for a proof; a difference, a time-out or any other end is FAIL.
+# usage: mutant25_proof.sh RTL_DIR MUTANT_DIR RUN_DIR
+set -uo pipefail
+
+rtl_dir=$1
+mutant_dir=$2
+run_dir=$3
+case_dir=tests/cases/mutant25
+
+fail() {
+  echo "$1"
+  echo FAIL
+  exit 1
+}
+
+# sources of the run
+rm -rf "$run_dir"
+mkdir -p "$run_dir"
+for name in mre_pkg mre_sync mre_clock_gate mre_ram_256x64 mre_tree_table mre_registers; do
+  cp "$rtl_dir/$name.sv" "$run_dir/" || fail "missing source: $rtl_dir/$name.sv"
+done
+cp models/icg_asap7.v models/fakeram_256x64.v scripts/mutant25_miter.sv "$case_dir/proof.sby" "$run_dir/" \
+  || fail "missing model, miter or job"
+
+# the mutated block is renamed, so that both can be read together
+sed 's/^module mre_registers$/module mre_registers_mutant/' "$mutant_dir/mre_registers.sv" > "$run_dir/mre_registers_mutant.sv"
+grep -q '^module mre_registers_mutant$' "$run_dir/mre_registers_mutant.sv" || fail "mutant module not renamed"
+if diff -q <(sed 's/^module mre_registers$/module mre_registers_mutant/' "$rtl_dir/mre_registers.sv") \
+  "$run_dir/mre_registers_mutant.sv" > /dev/null; then
+  fail "the mutated block is the original"
+fi
+
+# proof
+start=$(date +%s)
+(cd "$run_dir" && sby -f proof.sby > sby.log 2>&1)
+status=$?
+echo "time $(( $(date +%s) - start )) s, sby exit $status"
+grep -E 'Property proved|was asserted in frame|failed assertion|summary: .* returned|DONE' "$run_dir/sby.log" \
+  | sed -e 's/^SBY [0-9:]* \[proof\] /sby: /' -e 's/engine_0: //'
+
+if [ $status -eq 0 ] && grep -q 'DONE (PASS' "$run_dir/sby.log"; then
+  echo "proved: the mutated register block never parts from the original"
+  echo PASS
+elif grep -q 'DONE (FAIL' "$run_dir/sby.log"; then
+  fail "difference found: counterexample in $run_dir/proof/engine_0/trace.vcd"
+else
+  fail "no answer: neither a proof nor a difference"
+fi
