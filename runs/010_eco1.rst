@@ -322,7 +322,8 @@ Weaknesses
 
 - In a draw of mutants of the register block alone, run on the patched bench outside the sign-off,
   control mutant 25 (the table state term of the step condition held at 1) survives. It is taken to be equivalent, since the step also needs the tree table's
-  access to end, which happens only in the table state, but no proof was run.
+  access to end, which happens only in the table state, but no proof was run. It was proved equal later, by
+  ``make mutant25_proof`` (``runs/011_grade1g.rst``, Control mutant 25).
 - A refusal on the core side (``apb_pslverr`` from a core reset) cannot be seen to leave the index,
   because the core reset also clears ``TBL_AUTO_INC``; the bench checks the index and the bit after the
   reset instead.

@@ -319,6 +319,96 @@ and macros in um2.
      - 21,954
      - 53,600
      - 010
+   * - synth-1g
+     - synthesis at 1.000 ns
+     - -43.1
+     - -147.2
+     - -
+     - -
+     - -
+     - 19,197
+     - 34,446
+     - 011
+   * - g1-t2
+     - 1 GHz, global route
+     - +7.5
+     - 0
+     - - / +15.0
+     - 8 over reserve
+     - -
+     - 22,376
+     - -
+     - 011
+   * - g1-r1
+     - 1 GHz, GDS
+     - +36.6
+     - 0
+     - +34.5 / +14.2
+     - 17 over reserve
+     - 0
+     - 22,282
+     - 52,638
+     - 011
+   * - signoff-r25
+     - whole sign-off of 1.0 rebuilt, PASS
+     - +112.1
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,947
+     - 53,537
+     - 011
+   * - signoff-eco1-r25
+     - whole sign-off of ECO 1 rebuilt, PASS
+     - +114.3
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,954
+     - 53,600
+     - 011
+   * - signoff-1g
+     - whole sign-off of the 1 GHz grade, PASS
+     - +40.3
+     - 0
+     - +33.8 / +13.8
+     - -
+     - -
+     - 22,282
+     - 52,638
+     - 011
+   * - release-r25
+     - release sign-off of 1.0 rebuilt, PASS
+     - +112.1
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,947
+     - 53,537
+     - 011
+   * - release-eco1-r25
+     - release sign-off of ECO 1 rebuilt, PASS
+     - +114.3
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,954
+     - 53,600
+     - 011
+   * - release-1g
+     - release sign-off of the 1 GHz grade, PASS
+     - +40.3
+     - 0
+     - +33.8 / +13.8
+     - -
+     - -
+     - 22,282
+     - 52,638
+     - 011
 
 An overflow "over reserve" counts tracks beyond the capacity that the router's layer adjustments leave,
 with real tracks still free on every such edge.

@@ -20,6 +20,27 @@ mre_slice,setup_slack_ns,0.11213
 mre_slice,synth_cells,34397
 mre_slice,timed_endpoints,32862
 mre_slice,wire_length_um,691633
+mre_slice_1g,bench_cycles,15764
+mre_slice_1g,bench_egress_gbps,512
+mre_slice_1g,bench_idle_end_ns,21705.5
+mre_slice_1g,bench_idle_start_ns,9705.5
+mre_slice_1g,bench_ingress_gbps,512
+mre_slice_1g,bench_lone_cell_latency_cycles,16
+mre_slice_1g,bench_workload_end_ns,13123.5
+mre_slice_1g,bench_workload_start_ns,9124.3
+mre_slice_1g,cell_area_um2,7468.43
+mre_slice_1g,core_area_um2,42719.4
+mre_slice_1g,die_area_um2,43635.4
+mre_slice_1g,excepted_endpoints,328
+mre_slice_1g,exceptions,10
+mre_slice_1g,hold_slack_ns,0.013807
+mre_slice_1g,max_delays_ns,11
+mre_slice_1g,period_ns,1
+mre_slice_1g,power_mw,97.1195
+mre_slice_1g,setup_slack_ns,0.040287
+mre_slice_1g,synth_cells,34446
+mre_slice_1g,timed_endpoints,32866
+mre_slice_1g,wire_length_um,723997
 mre_slice_eco1,bench_cycles,14990
 mre_slice_eco1,bench_egress_gbps,460.8
 mre_slice_eco1,bench_idle_end_ns,23081.6
