@@ -548,6 +548,12 @@ scan chains hold the same flip-flops as release 1.1 in another order, so scan pa
 from the grade's own netlist view. Its timing models are checked against the block at all three
 corners, and its clock-net report, SPEF and netlist are its own.
 
+On the grade's layout (run g1-r1) the own clock report measured 51.6 ps of skew and 276.5 ps of insertion
+delay at ``SS_aged``, with a worst clock transition of 41.0 ps (42.3 ps in the clock-net report, on the
+router's extraction, with 812 clock nets, 226 of them trunk). The largest difference between its timing
+models and the block was 12.4 ps pessimistic (hold of ``ing1_data[86]`` at ``SS_aged``), 8.6 ps at ``TT``
+and 6.6 ps at FF, and the most optimistic 0.2 ps.
+
 Known limits
 ------------
 
