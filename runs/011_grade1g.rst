@@ -288,8 +288,10 @@ Both layouts are over 15% at ``SS_aged``, which stands as a weakness of each. Th
 SLVT, which the timing spent path by path, leaks 0.26 mW, about the same as in 1.1. Without leakage the
 grade's idle power would be 12.9% of its workload power at ``SS_aged``. The grade's LVT leaks 15% more than
 1.1's from fewer cells (50,278 against 50,968), which are larger: the standard-cell area is 7,468 against
-7,140 um2 in the sign-off's figures. RVT would take leakage off cells with large
-slack, but it is barred from the layout as in the 900 MHz grade, and no layout with it was tried.
+7,140 um2 in the sign-off's figures. To reach 15% at ``SS_aged`` the grade's cell
+leakage would have to fall from 1.17 to 0.44 mW, that is the SLVT's 0.26 mW and a fifth of the LVT's, so
+moving the cells of large slack to RVT, which the plan allows, would not close it alone. RVT is barred from
+the layout as in the 900 MHz grade, and no layout with it was tried.
 
 Control mutant 25
 -----------------
