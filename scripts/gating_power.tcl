@@ -4,9 +4,11 @@ set gated_limit_pct 90.0
 set standby_limit_pct 15.0
 set failures 0
 
-# the targets are judged at TT, where full-load power is quoted, and other corners are only reported
+# the gated share is judged at TT, and standby at the corners that the configuration names; standby
+# at any other corner is only reported
 set corner $::env(OWN_CORNER)
 set judged [expr {$corner eq "TT"}]
+set standby_judged [expr {$corner in $::env(OWN_STANDBY_CORNERS)}]
 set tag [string tolower $corner]
 
 # flip-flops behind a clock gate, through any buffers and inverters of the tree
@@ -112,15 +114,16 @@ if {$judged} {
   puts [format "FIGURE cell_power_workload_mw %.3f" [expr {$workload * 1e3}]]
   puts [format "FIGURE cell_power_idle_mw %.3f" [expr {$idle * 1e3}]]
   puts [format "FIGURE standby_power_pct %.2f" $standby_pct]
-  if {$standby_pct > $standby_limit_pct} {
-    puts [format "standby power %.2f%% of full load, over %.0f%%" $standby_pct $standby_limit_pct]
-    incr failures
-  }
 } else {
   puts [format "FIGURE cell_power_workload_mw_$tag %.3f" [expr {$workload * 1e3}]]
   puts [format "FIGURE cell_power_idle_mw_$tag %.3f" [expr {$idle * 1e3}]]
   puts [format "FIGURE standby_pct_$tag %.2f" $standby_pct]
-  if {$standby_pct > $standby_limit_pct} {
+}
+if {$standby_pct > $standby_limit_pct} {
+  if {$standby_judged} {
+    puts [format "standby power at $corner %.2f%% of full load, over %.0f%%" $standby_pct $standby_limit_pct]
+    incr failures
+  } else {
     puts [format "weakness: standby at $corner %.2f%% of full load, over %.0f%%" $standby_pct $standby_limit_pct]
   }
 }

@@ -99,8 +99,10 @@ $(OWN_BUILD)/power/%.vcd: $(OWN_BUILD)/cells.v $(OWN_FINAL).v $(OWN_TB)/mre_slic
 	  $@.raw > $@
 	rm -f $@.raw
 
-# standard-cell power at TT, where the targets are judged, and at SS_aged, where it is only reported
-power_run = OWN_CORNER=$(1) OWN_LIBS="$(OWN_CORNER_LIBS_$(1)) $(or $(4),$(call kit_list,KIT_MACRO_LIBS))" OWN_DEF=$(OWN_FINAL).def \
+# standard-cell power at TT and SS_aged, with standby judged at the corners named below and only
+# reported at the other
+OWN_STANDBY_CORNERS ?= TT
+power_run = OWN_STANDBY_CORNERS="$(OWN_STANDBY_CORNERS)" OWN_CORNER=$(1) OWN_LIBS="$(OWN_CORNER_LIBS_$(1)) $(or $(4),$(call kit_list,KIT_MACRO_LIBS))" OWN_DEF=$(OWN_FINAL).def \
 	OWN_SPEF=$(OWN_BUILD)/mre_slice_final.spef OWN_SDC=$(OWN_SDC) OWN_VCD_SCOPE=mre_slice_tb/dut \
 	OWN_WORKLOAD_VCD=$(OWN_BUILD)/power/workload.vcd OWN_IDLE_VCD=$(2) $(OWN_RUN) scripts/gating_power.tcl > $(3) 2>&1
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SLVT cells over all standard cells of a netlist."""
+"""SLVT cells over all standard cells of a netlist, with the LVT and RVT shares beside it."""
 
 import argparse
 import re
@@ -38,6 +38,8 @@ def main():
         print("FIGURE cells_%s %d" % (flavour, flavours[flavour]))
     print("FIGURE standard_cells %d" % cells)
     print("FIGURE slvt_share_pct %.2f" % share)
+    print("FIGURE lvt_share_pct %.2f" % (100.0 * flavours.get("L", 0) / cells))
+    print("FIGURE rvt_share_pct %.2f" % (100.0 * flavours.get("R", 0) / cells))
     print("PASS" if share <= LIMIT_PCT else "FAIL")
     return 0 if share <= LIMIT_PCT else 1
 
