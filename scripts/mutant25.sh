@@ -1,7 +1,8 @@
 #!/bin/bash
 # Copies the patched RTL to OUT_DIR and holds one term of the table index step at 1 in the register
-# block: "state" is control mutant 25, "auto_increment" is a mutant that is known to differ.
-# usage: mutant25.sh RTL_DIR OUT_DIR [state|auto_increment]
+# block: "state" is control mutant 25, "auto_increment" is a mutant that is known to differ. "same"
+# writes the state term the other way round, a change of text that keeps the meaning.
+# usage: mutant25.sh RTL_DIR OUT_DIR [state|auto_increment|same]
 set -euo pipefail
 
 rtl_dir=$1
@@ -12,6 +13,7 @@ original="state == HANDSHAKE_TABLE \&\& table_done \&\& table_auto_increment) be
 case $term in
   state) mutated="1'b1 \&\& table_done \&\& table_auto_increment) begin" ;;
   auto_increment) mutated="state == HANDSHAKE_TABLE \&\& table_done \&\& 1'b1) begin" ;;
+  same) mutated="HANDSHAKE_TABLE == state \&\& table_done \&\& table_auto_increment) begin" ;;
   *) echo "unknown term: $term" >&2; exit 2 ;;
 esac
 
