@@ -15,6 +15,7 @@ include scripts/own.mk
 include eco/eco1.mk
 include grade1g/grade1g.mk
 include tests/cases/mutant25/mutant25.mk
+include lp/lp.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/mre_slice.toml
@@ -34,7 +35,14 @@ help:
 	@echo "               the 1 GHz grade's layout, hand-off views and own checks into build/1g"
 	@echo "make grade1g_footprint, grade1g_placed_paths, grade1g_worst_paths, grade1g_pictures"
 	@echo "               the grade's abstract against 1.0's, its timing by group and its pictures"
-	@echo "make signoff   every stage of 1.0, ECO 1 and the 1 GHz grade, and the whole sign-off of each"
+	@echo "make lp, lp1g  release 1.3: the swap stage on 1.1 into build/lp, and the grade's new layout"
+	@echo "               (make lp1g_final) with its swap stage into build/1g_lp"
+	@echo "make lp_own_checks, lp1g_own_checks, lp_views, lp1g_views, lp_footprint, lp1g_footprint"
+	@echo "               own checks, hand-off views and abstract comparisons of both 1.3 layouts"
+	@echo "make lp_breakdown_eco1, lp_breakdown_1g, lp_breakdown_1g_layout, lp_pictures"
+	@echo "               standby power by class with a dry run of the swaps, and the flavour pictures"
+	@echo "make signoff   every stage of 1.0, ECO 1, the 1 GHz grade and both 1.3 configurations, and the"
+	@echo "               whole sign-off of each"
 	@echo "make model     the Murphi models (not in CI)"
 
 # function: lock, design description, bench, coverage and mutants on the RTL
@@ -45,7 +53,7 @@ ci-function: kit
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/mre_slice_place.def --out build/signoff/ci_early
 
-CI_STEPS = ci-function ci-eco1-function ci-grade1g-function grade1g_constraints_check grade1g_constraints_check_bad mutant25_proof mutant25_proof_bad kit_check kit_check_bad own_gating_idle own_gating_idle_bad synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad
+CI_STEPS = ci-function ci-eco1-function ci-grade1g-function ci-lp-function grade1g_constraints_check grade1g_constraints_check_bad mutant25_proof mutant25_proof_bad mutant25_any_start mutant25_any_start_bad mutant25_reset_first kit_check kit_check_bad own_gating_idle own_gating_idle_bad synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad
 
 # every step runs, and the closing line counts them
 ci:

@@ -193,3 +193,30 @@ that covers it. A later change to the architecture is reviewed in the same way a
        690 um2, 10% of the standard-cell area, for resynthesis, buffering and hold repair.
      - The cell area is compared with that room at the first placement, before routing.
      - The grade's run record (placement and routed utilization) and the own outline check.
+   * - DR-21
+     - serious
+     - The plan held the dynamic power of both runs fixed and set leakage limits of 0.47 and
+       0.44 mW. A swap also cuts internal energy, mostly the clock energy of gated flip-flops, which
+       counts in the workload only, so the leakage that fits falls to about 440 and 400 uW.
+     - Each step is judged by the ratio itself, from power runs of both workloads on the changed
+       netlist and its parasitics, and the needed cut is stated from those runs.
+     - The own standby check at ``SS_aged`` and ``TT`` on each 1.3 layout, and the table of ratio
+       against swaps in the standby run record.
+   * - DR-22
+     - serious
+     - On the 1 GHz grade, every LVT cell in RVT with SLVT kept leaves about 394 uW of leakage
+       against about 400 uW that fits, while the guard bars the cells of six path groups, the tree and
+       the gates. Dynamic idle power is already 12.9% of dynamic full-load power.
+     - The idle and workload power are split by class and a dry run of the guard is summed first,
+       and these choose each grade's levers. Idle dynamic power is worked at its cause, by a new
+       layout of the grade in the same slot where needed, with swaps after it.
+     - The breakdown and dry run in the standby run record, and the grade's standby at ``SS_aged``.
+   * - DR-23
+     - serious
+     - A swap raises output transition by about 22%, and the worst data nets sit at 81.3 and
+       81.8 ps, so a net above about 74 ps goes over 90 ps when its driver goes to RVT. Ranking by
+       leakage saved puts large buffers first, which drive the long bus and scan enable nets.
+     - A swap is kept only if its output net and any SRAM input pin on it stay at or under 82.8 ps
+       in the flow's extraction and 90 ps on the sign-off's parasitics, in both modes.
+     - The sign-off's electrical check in both modes, and the swap stage's count of swaps taken back
+       for transition.

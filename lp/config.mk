@@ -1,0 +1,7 @@
+# the swap stage's settings on the 900 MHz layout: those of its start, with the RVT views read, so
+# that timing, the final report and the GDS merge know the swapped cells
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+
+export ASAP7_USE_VT = LVT SLVT RVT
+export SS_AGED_LIB_FILES = $(KIT_SS_AGED_LVT_LIBS) $(KIT_SS_AGED_SLVT_LIBS) $(KIT_SS_AGED_RVT_LIBS) $(KIT_MACRO_LIBS)
+export FF_LIB_FILES = $(KIT_FF_LVT_LIBS) $(KIT_FF_SLVT_LIBS) $(KIT_FF_RVT_LIBS) $(KIT_MACRO_LIBS)
