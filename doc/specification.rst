@@ -773,7 +773,7 @@ where timing needs it and stays at or below 28% of the cells.
      - at least 90%
      - project script
    * - standby standard-cell power
-     - at most 15% of full load
+     - at most 15% of full load, at ``TT`` (at ``TT`` and ``SS_aged`` from release 1.3)
      - project script
    * - SLVT share
      - at most 28% of cells
@@ -822,4 +822,45 @@ Standby power is judged at ``TT`` for both grades, because the budget measures h
 logic the gates stop at the conditions where full-load power is quoted. At 25 C leakage is a small part
 of standby. At 100 C junction LVT and SLVT leakage are roughly 10 and 6 times higher, so the standby
 ratio is also reported at ``SS_aged`` with the leakage of each flavour, and a figure over 15% there is
-listed as a weakness of the layout.
+listed as a weakness of the layout. Release 1.3 judges it at both corners (Standby power at SS_aged).
+
+Standby power at SS_aged
+------------------------
+
+Release 1.3 holds standby standard-cell power to 15% of full load at ``SS_aged`` (0.63 V, 100 C) as well
+as at ``TT``, because idle fabric planes stay powered at the operating temperature. It comes in two
+configurations, one for each grade, with the function, ports, pins, pin order and outline of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - grade
+     - start
+     - change
+   * - ``mre_slice_lp``
+     - 900 MHz
+     - the routed release 1.1
+     - threshold flavours swapped
+   * - ``mre_slice_1g_lp``
+     - 1 GHz
+     - a new layout of the grade in the same slot
+     - bank inputs held with no traffic, then threshold flavours swapped
+
+A swap changes a cell to its twin of another threshold flavour, which has the same footprint, pins and
+wires. SLVT cells go back to LVT first, then LVT cells go to RVT, the most leakage saved for each
+picosecond lost first. A cell is swapped only if every path through it keeps setup slack at
+``SS_aged`` of at least 5% of the period (55.6 ps at 900 MHz, 50.0 ps at 1 GHz), with the derates,
+uncertainty and extracted wires of the constraints, and a path already under that guard loses no
+slack. The output net of a swapped cell, with any SRAM input on it, stays at or under 82.8 ps in the
+flow's extraction and 90 ps on the sign-off's parasitics in ``func`` and ``shift``. Clock tree cells and
+clock gates keep their cells, and hold stays met at ``SS_aged`` and FF in both modes.
+
+In the 1 GHz configuration a bank pair's address and write data follow its owner only in a cycle in
+which the owner uses the bank pair, and otherwise stay on writer 0's address and data. With no traffic
+the bank inputs then stand still instead of following the rotation every cycle. A bank pair reads or
+writes only with its chip enable high, so the change is invisible at the ports and in the memories'
+contents.
+
+The standby target is judged at both corners for the two configurations of release 1.3. Releases 1.0 to
+1.2 keep their ``TT`` verdict, with the ratio at ``SS_aged`` reported.

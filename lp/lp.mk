@@ -75,10 +75,13 @@ $(LP1G_TARGETS): lp1g_%: lp1g_sources grade1g_sources
 	$(MAKE) --no-print-directory $* $(LP1G_VARS)
 
 # standby of the new layout before its swaps, with its extraction and activity dumps, and its breakdown
-.PHONY: lp1g_layout_power lp_breakdown_1g_layout
+.PHONY: lp1g_layout_power lp_breakdown_1g_layout lp1g_layout_worst_paths
 
 lp1g_layout_power: lp1g_sources grade1g_sources
 	$(MAKE) --no-print-directory own_gating_power $(LP1G_VARS)
+
+lp1g_layout_worst_paths:
+	$(MAKE) --no-print-directory worst_paths $(LP1G_VARS)
 
 lp_breakdown_1g_layout: $(LP_TABLE)
 	@$(call breakdown_run,1g_layout,$(LP1G_FLOW)/$(TOP)_final,$(LP1G_DIR)/layout_own,$(GRADE1G_SDC),$(LP_GUARD_PS_1G))
