@@ -554,6 +554,34 @@ router's extraction, with 812 clock nets, 226 of them trunk). The largest differ
 models and the block was 12.4 ps pessimistic (hold of ``ing1_data[86]`` at ``SS_aged``), 8.6 ps at ``TT``
 and 6.6 ps at FF, and the most optimistic 0.2 ps.
 
+Release 1.3
+-----------
+
+Release 1.3 brings standby power within 15% of full load at ``SS_aged`` on both grades
+(specification, Standby power at SS_aged). The parent takes the views of ``mre_slice_lp`` in place of
+release 1.1's and those of ``mre_slice_1g_lp`` in place of the 1 GHz grade's. The function, the ports,
+their pin shapes, their order on each edge and the outline are unchanged, so the slot and its wiring stay
+as they are. ``make lp_footprint`` and ``make lp1g_footprint`` compare each abstract pin by pin with that
+of its start (release 1.1 and the 1 GHz grade) and both pass. The abstracts' obstructions now also name
+the RVT implant layers.
+
+``mre_slice_lp`` is release 1.1 with the threshold flavours of 46,473 cells swapped on the routed
+database. No cell moved and no wire changed, and its scan chains, clock tree and netlist connections
+are release 1.1's. ``mre_slice_1g_lp`` is a new layout of the 1 GHz grade from release 1.1's RTL with
+the bank-input change, in the same slot, with 44,058 cells swapped after it. Its scan order, tree and
+netlist are its own, so scan patterns come from its netlist view.
+
+What changes for the parent is the block's power and timing. Standard-cell leakage at ``SS_aged`` falls
+from 1,052 to 302 uW (900 MHz) and from 1,169 to 394 uW (1 GHz, against the released grade). The
+slower cells move the timing models at ``SS_aged``: clock to output of the egress buses rises by about
+115 ps at 900 MHz, input setup by about 65 ps and input hold falls by about 45 ps, and the 1 GHz models
+move by similar amounts. Every port still meets the budgets of the constraints, which did not change,
+and the parent must time the slot again with the new models. Each model was checked against its block
+at all three corners, with the largest difference 16.5 ps pessimistic (hold of ``ing1_data[231]`` at
+``SS_aged``, 900 MHz) and 5.9 ps (hold of ``ing0_valid``, 1 GHz). The clock trees are those of the
+starts for 900 MHz, with 46.6 ps of skew and 275.6 ps of insertion at ``SS_aged`` (release 1.1: 46.8 and
+275.8 ps), and 42.7 and 291.5 ps on the 1 GHz layout.
+
 Known limits
 ------------
 

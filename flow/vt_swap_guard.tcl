@@ -1,6 +1,8 @@
 # threshold-flavour swaps on a routed design under a setup guard and a transition limit.
 # Needs the design linked with every flavour's slow-corner Liberty, its parasitics, the constraints
-# with propagated clocks, and these globals: vt_guard_ps, vt_slew_ps, vt_free_ps, vt_batch.
+# with propagated clocks, and these globals: vt_guard_ps, vt_slew_ps, vt_free_ps, vt_batch. The guard
+# is read on the flow's extraction, so callers add to it the margin that the sign-off's extraction
+# needs.
 
 proc vt_read_table {path} {
   set stream [open $path]
@@ -108,6 +110,38 @@ proc vt_swap_master {name master} {
     error "no layout view of $master"
   }
   $inst swapMaster $target
+}
+
+# flip-flops clocked by the launch or capture leaf of a path under the guard: a swapped flip-flop
+# loads its leaf less and moves that leaf's edge, which a path under the guard may not feel
+proc vt_leaf_flops {under} {
+  set leaves [dict create]
+  foreach end [dict keys $under] {
+    set pin [get_pins -quiet $end]
+    if {$pin eq ""} {
+      continue
+    }
+    set path [find_timing_paths -path_delay max -to $pin]
+    foreach point [list [get_property $path startpoint] $pin] {
+      if {[llength [get_ports -quiet [get_full_name $point]]] > 0} {
+        continue
+      }
+      foreach iterm [[sta::sta_to_db_inst [get_cells -of_objects $point]] getITerms] {
+        if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+          dict set leaves [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  set flops [dict create]
+  foreach net [dict keys $leaves] {
+    foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+      if {[$iterm isClocked]} {
+        dict set flops [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return $flops
 }
 
 # endpoints under the guard before any swap, with their slack

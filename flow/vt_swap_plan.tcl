@@ -13,7 +13,9 @@ read_sdc $::env(SWAP_SDC)
 set_propagated_clock [all_clocks]
 set_max_transition $::env(SWAP_SLEW_PS) [current_design]
 
-set ::vt_guard_ps $::env(SWAP_GUARD_PS)
+# the sign-off's extraction read the starts' worst setup paths up to 5.6 ps slower than the flow's, so
+# the guard is read on the flow's extraction with a margin over it
+set ::vt_guard_ps [expr {$::env(SWAP_GUARD_PS) + $::env(SWAP_MARGIN_PS)}]
 set ::vt_slew_ps $::env(SWAP_SLEW_PS)
 set ::vt_free_ps $::env(SWAP_FREE_PS)
 set ::vt_batch $::env(SWAP_BATCH)
@@ -46,8 +48,12 @@ proc write_list {path} {
 
 if {$::env(SWAP_MODE) eq "func"} {
   set excluded [vt_clock_cells]
-  puts "swap plan: guard $::vt_guard_ps ps, transition $::vt_slew_ps ps, [dict size $excluded] clock network cells kept"
   set under [vt_under_guard]
+  set leaf_flops [vt_leaf_flops $under]
+  set excluded [dict merge $excluded $leaf_flops]
+  puts "swap plan: guard $::env(SWAP_GUARD_PS) ps and $::env(SWAP_MARGIN_PS) ps for the sign-off's extraction,\
+    transition $::vt_slew_ps ps, [dict size $under] endpoints under the guard, [dict size $excluded] cells kept\
+    ([dict size $leaf_flops] flip-flops on their clock leaves)"
   set swapped [concat [vt_pass SL L $excluded] [vt_pass L R $excluded]]
   lassign [vt_settle $swapped] swapped returned
   puts "swap plan: [llength $swapped] swaps kept, $returned returned when settled"

@@ -6,6 +6,7 @@
 LP_DIR = $(BUILD)/lp
 LP_TABLE = $(LP_DIR)/vt_table.txt
 LP_SLEW_PS = 82.8
+LP_MARGIN_PS = 8
 LP_FREE_PS = 150
 LP_BATCH = 1000
 
@@ -26,7 +27,7 @@ breakdown_run = mkdir -p $(LP_DIR)/breakdown; \
 	  test -f $$file || { echo "$$file is missing: run the layout's own checks first"; exit 1; }; done; \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 OWN_CORNER=SS_aged OWN_DEF=$(2).def OWN_SPEF=$(3)/mre_slice_final.spef \
 	OWN_SDC=$(4) OWN_LIBS="$(OWN_CORNER_LIBS_SS_aged) $(call kit_list,KIT_MACRO_LIBS)" OWN_VCD_SCOPE=mre_slice_tb/dut \
-	OWN_IDLE_VCD=$(3)/power/idle.vcd OWN_WORKLOAD_VCD=$(3)/power/workload.vcd OWN_DRY_RUN=$(if $(6),0,1) OWN_GUARD_PS=$(5) \
+	OWN_IDLE_VCD=$(3)/power/idle.vcd OWN_WORKLOAD_VCD=$(3)/power/workload.vcd OWN_DRY_RUN=$(if $(6),0,1) OWN_GUARD_PS=$(5) OWN_MARGIN_PS=$(LP_MARGIN_PS) \
 	OWN_SLEW_PS=$(LP_SLEW_PS) OWN_FREE_PS=$(LP_FREE_PS) OWN_BATCH=$(LP_BATCH) OWN_VT_TABLE=$(LP_TABLE) OWN_SWAP_LIST=$(6) \
 	$(ROUTER_RUN) scripts/power_breakdown.tcl > $(LP_DIR)/breakdown/$(1).log 2>&1; status=$$?; \
 	grep -E '^(FIGURE|dry run|PASS|FAIL|error|\[INFO FLW)' $(LP_DIR)/breakdown/$(1).log; exit $$status
@@ -99,7 +100,7 @@ lp_breakdown_1g_lp: $(LP_TABLE)
 # the sign-off times it: $(1) mode, $(2) folder, $(3) start without suffix, $(4) constraints, $(5) guard,
 # $(6) list read, $(7) list written
 swap_plan = SWAP_MODE=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 OWN_DEF=$(3).def SWAP_SPEF=$(2)/plan/start.spef \
-	SWAP_LIBS="$(OWN_CORNER_LIBS_SS_aged) $(call kit_list,KIT_MACRO_LIBS)" SWAP_SDC=$(4) SWAP_GUARD_PS=$(5) \
+	SWAP_LIBS="$(OWN_CORNER_LIBS_SS_aged) $(call kit_list,KIT_MACRO_LIBS)" SWAP_SDC=$(4) SWAP_GUARD_PS=$(5) SWAP_MARGIN_PS=$(LP_MARGIN_PS) \
 	SWAP_SLEW_PS=$(LP_SLEW_PS) SWAP_FREE_PS=$(LP_FREE_PS) SWAP_BATCH=$(LP_BATCH) SWAP_TABLE=$(LP_TABLE) \
 	SWAP_PLAN=$(6) SWAP_OUT=$(7) $(ROUTER_RUN) flow/vt_swap_plan.tcl > $(2)/plan/$(1).log 2>&1 \
 	&& test "$$$$(tail -1 $(2)/plan/$(1).log)" = PASS || { tail -20 $(2)/plan/$(1).log; exit 1; }; \
@@ -131,15 +132,15 @@ $(2)/$(1).def: $(3).odb $(3).def $(3).sdc $(LP_TABLE) flow/vt_swap.tcl flow/vt_s
 	cp $(2)/orfs/results/asap7/$(TOP)/swap/6_final.def $$@
 endef
 
-# mre_slice_lp: the routed release 1.1. The ceilings are the plans' counts of changed cells (46,473
-# and 44,058 in runs lp-r1 and lp1g-r1) rounded up to the next 500, and the sign-off's goals repeat them.
+# mre_slice_lp: the routed release 1.1. The ceilings are the plans' counts of changed cells (46,221
+# and 43,287 in runs lp-r2 and lp1g-r2) rounded up to the next 500, and the sign-off's goals repeat them.
 LP_FLOW = $(LP_DIR)/flow
 LP_CEILING = 46500
 $(eval $(call swap_stage,mre_slice_lp,$(LP_FLOW),$(ECO1_FLOW)/mre_slice_eco1,$(ECO1_SYNTH_DIR)/$(TOP).v,constraints/mre_slice_func.sdc,lp/config.mk,$(LP_GUARD_PS_900),$(LP_CEILING)))
 
 # mre_slice_1g_lp: the grade's new layout
 LP1G_SWAP = $(LP1G_DIR)/swap
-LP1G_CEILING = 44500
+LP1G_CEILING = 43500
 $(eval $(call swap_stage,mre_slice_1g_lp,$(LP1G_SWAP),$(LP1G_FLOW)/$(TOP)_final,$(LP1G_DIR)/synth/$(TOP).v,$(GRADE1G_SDC),lp/config_1g.mk,$(LP_GUARD_PS_1G),$(LP1G_CEILING)))
 
 .PHONY: lp lp1g

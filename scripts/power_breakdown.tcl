@@ -256,15 +256,19 @@ if {[info exists ::env(OWN_SWAP_LIST)] && $::env(OWN_SWAP_LIST) ne ""} {
 
 # dry run of the swaps under the guard, in this session only
 if {[info exists ::env(OWN_DRY_RUN)] && $::env(OWN_DRY_RUN)} {
-  set ::vt_guard_ps $::env(OWN_GUARD_PS)
+  set ::vt_guard_ps [expr {$::env(OWN_GUARD_PS) + $::env(OWN_MARGIN_PS)}]
   set ::vt_slew_ps $::env(OWN_SLEW_PS)
   set ::vt_batch $::env(OWN_BATCH)
   set ::vt_free_ps $::env(OWN_FREE_PS)
   vt_read_table $::env(OWN_VT_TABLE)
   set_max_transition $::vt_slew_ps [current_design]
   set excluded [vt_clock_cells]
-  puts "dry run: guard $::vt_guard_ps ps, transition $::vt_slew_ps ps, [dict size $excluded] clock network cells kept"
   set before [vt_under_guard]
+  set leaf_flops [vt_leaf_flops $before]
+  set excluded [dict merge $excluded $leaf_flops]
+  puts "dry run: guard $::env(OWN_GUARD_PS) ps and $::env(OWN_MARGIN_PS) ps for the sign-off's extraction,\
+    transition $::vt_slew_ps ps, [dict size $before] endpoints under the guard, [dict size $excluded] cells kept\
+    ([dict size $leaf_flops] flip-flops on their clock leaves)"
   set swapped [concat [vt_pass SL L $excluded] [vt_pass L R $excluded]]
   lassign [vt_settle $swapped] swapped returned
   puts "dry run: [llength $swapped] swaps kept, $returned returned when settled"

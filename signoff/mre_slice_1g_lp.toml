@@ -76,7 +76,7 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3"
 reason = "threshold-flavour swaps on the grade's new layout, for standby power at SS_aged"
 
 # the plan of the stage: no cell added, removed or moved and no net rerouted, and at most the plan's
-# 44,058 changed cells (run lp1g-r1) rounded up to the next 500
+# 43,287 changed cells (run lp1g-r2) rounded up to the next 500
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -95,4 +95,4 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 44500
+max = 43500

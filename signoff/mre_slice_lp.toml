@@ -76,7 +76,7 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3"
 reason = "threshold-flavour swaps on the routed release 1.1, for standby power at SS_aged"
 
 # the plan of the stage: no cell added, removed or moved and no net rerouted, and at most the plan's
-# 46,473 changed cells (run lp-r1) rounded up to the next 500
+# 46,221 changed cells (run lp-r2) rounded up to the next 500
 [[goal]]
 figure = "cells_added"
 max = 0
