@@ -565,22 +565,23 @@ as they are. ``make lp_footprint`` and ``make lp1g_footprint`` compare each abst
 of its start (release 1.1 and the 1 GHz grade) and both pass. The abstracts' obstructions now also name
 the RVT implant layers.
 
-``mre_slice_lp`` is release 1.1 with the threshold flavours of 46,473 cells swapped on the routed
+``mre_slice_lp`` is release 1.1 with the threshold flavours of 46,221 cells swapped on the routed
 database. No cell moved and no wire changed, and its scan chains, clock tree and netlist connections
 are release 1.1's. ``mre_slice_1g_lp`` is a new layout of the 1 GHz grade from release 1.1's RTL with
-the bank-input change, in the same slot, with 44,058 cells swapped after it. Its scan order, tree and
+the bank-input change, in the same slot, with 43,287 cells swapped after it. Its scan order, tree and
 netlist are its own, so scan patterns come from its netlist view.
 
 What changes for the parent is the block's power and timing. Standard-cell leakage at ``SS_aged`` falls
-from 1,052 to 302 uW (900 MHz) and from 1,169 to 394 uW (1 GHz, against the released grade). The
-slower cells move the timing models at ``SS_aged``: clock to output of the egress buses rises by about
-115 ps at 900 MHz, input setup by about 65 ps and input hold falls by about 45 ps, and the 1 GHz models
-move by similar amounts. Every port still meets the budgets of the constraints, which did not change,
-and the parent must time the slot again with the new models. Each model was checked against its block
-at all three corners, with the largest difference 16.5 ps pessimistic (hold of ``ing1_data[231]`` at
-``SS_aged``, 900 MHz) and 5.9 ps (hold of ``ing0_valid``, 1 GHz). The clock trees are those of the
-starts for 900 MHz, with 46.6 ps of skew and 275.6 ps of insertion at ``SS_aged`` (release 1.1: 46.8 and
-275.8 ps), and 42.7 and 291.5 ps on the 1 GHz layout.
+from 1,052 to 306 uW at 900 MHz, and is 412 uW at 1 GHz against the released grade's 1,169 uW. The slower
+cells move the timing models at ``SS_aged``. At 900 MHz the egress buses' clock to output rises by about
+117 ps, the ingress data's setup by about 68 ps, and their hold falls by about 46 ps. At 1 GHz, against
+the released grade, clock to output rises by 100 to 150 ps, setup by about 39 ps, and hold falls by
+about 23 ps. Every port still meets the budgets of the constraints, which did not change, and the parent
+must time the slot again with the new models. Each model was checked against its block at all three
+corners, with the largest difference 16.5 ps pessimistic (hold of ``ing1_data[231]`` at ``SS_aged``,
+900 MHz) and 6.2 ps (hold of ``ing1_valid`` at ``SS_aged``, 1 GHz). The 900 MHz clock tree is release
+1.1's, with 46.6 ps of skew and 275.6 ps of insertion at ``SS_aged`` (release 1.1: 46.8 and 275.8 ps, as
+the RVT flip-flops load the leaves a little less), and the 1 GHz layout's has 42.8 and 291.5 ps.
 
 Known limits
 ------------

@@ -13,8 +13,8 @@ read_sdc $::env(SWAP_SDC)
 set_propagated_clock [all_clocks]
 set_max_transition $::env(SWAP_SLEW_PS) [current_design]
 
-# the sign-off's extraction read the starts' worst setup paths up to 5.6 ps slower than the flow's, so
-# the guard is read on the flow's extraction with a margin over it
+# the router's, the own checks' and the sign-off's extractions read the starts' worst setup paths up to
+# 8.2 ps apart, so the guard is read with a margin over it
 set ::vt_guard_ps [expr {$::env(SWAP_GUARD_PS) + $::env(SWAP_MARGIN_PS)}]
 set ::vt_slew_ps $::env(SWAP_SLEW_PS)
 set ::vt_free_ps $::env(SWAP_FREE_PS)
