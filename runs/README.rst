@@ -409,6 +409,136 @@ and macros in um2.
      - 22,282
      - 52,638
      - 011
+   * - lp1g-layout
+     - the 1 GHz grade's new layout with the bank-input patch, routed (flow's report)
+     - +39.6
+     - 0
+     - - / +12.1
+     - 10
+     - 0
+     - 22,304
+     - 53,057
+     - 012
+   * - lp-r1
+     - swap stage on 1.1, guard on the flow's extraction alone; sign-off passed all but the record
+     - +60.5
+     - 0
+     - - / +13.4
+     - -
+     - -
+     - 21,954
+     - 53,600
+     - 012
+   * - lp1g-r1
+     - swap stage on the new layout, guard alone; the worst input path 0.2 ps below its start
+     - +45.2
+     - 0
+     - - / +13.4
+     - -
+     - -
+     - 22,304
+     - 53,057
+     - 012
+   * - lp-r2
+     - swap stage with 8 ps over the guard and the leaves of paths under it kept; sign-off passed all but the record
+     - +67.5
+     - 0
+     - +36.5 / +13.2
+     - -
+     - -
+     - 21,954
+     - 53,600
+     - 012
+   * - lp1g-r2
+     - the same on the new layout; worst input path 0.9 ps over its start
+     - +46.3
+     - 0
+     - +39.9 / +13.4
+     - -
+     - -
+     - 22,304
+     - 53,057
+     - 012
+   * - signoff-r26
+     - whole sign-off of 1.0 in the clean make signoff of 1.3, PASS
+     - +112.1
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,947
+     - 53,537
+     - 012
+   * - signoff-eco1-r26
+     - whole sign-off of 1.1 in the same run, PASS
+     - +114.3
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,954
+     - 53,600
+     - 012
+   * - signoff-1g-r26
+     - whole sign-off of the 1.2 grade in the same run, PASS
+     - +40.3
+     - 0
+     - +33.8 / +13.8
+     - -
+     - -
+     - 22,282
+     - 52,638
+     - 012
+   * - signoff-lp
+     - whole sign-off of mre_slice_lp (lp-r2 rebuilt) in the same run, PASS
+     - +67.5
+     - 0
+     - +36.5 / +13.2
+     - -
+     - -
+     - 21,954
+     - 53,600
+     - 012
+   * - signoff-1g-lp
+     - whole sign-off of mre_slice_1g_lp (lp1g-r2 rebuilt) in the same run, PASS
+     - +46.3
+     - 0
+     - +39.9 / +13.4
+     - -
+     - -
+     - 22,304
+     - 53,057
+     - 012
+   * - release-lp
+     - release sign-off of mre_slice_lp, PASS
+     - +67.5
+     - 0
+     - +36.5 / +13.2
+     - -
+     - -
+     - 21,954
+     - 53,600
+     - 012
+   * - release-1g-lp
+     - release sign-off of mre_slice_1g_lp, PASS
+     - +46.3
+     - 0
+     - +39.9 / +13.4
+     - -
+     - -
+     - 22,304
+     - 53,057
+     - 012
+   * - release-r26, release-eco1-r26, release-1g-r26
+     - release sign-offs of 1.0, 1.1 and the 1.2 grade on the same layouts, PASS
+     - as signoff-r26, -eco1-r26, -1g-r26
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 012
 
 An overflow "over reserve" counts tracks beyond the capacity that the router's layer adjustments leave,
 with real tracks still free on every such edge.

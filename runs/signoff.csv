@@ -41,6 +41,27 @@ mre_slice_1g,setup_slack_ns,0.040287
 mre_slice_1g,synth_cells,34446
 mre_slice_1g,timed_endpoints,32866
 mre_slice_1g,wire_length_um,723997
+mre_slice_1g_lp,bench_cycles,15764
+mre_slice_1g_lp,bench_egress_gbps,512
+mre_slice_1g_lp,bench_idle_end_ns,21705.5
+mre_slice_1g_lp,bench_idle_start_ns,9705.5
+mre_slice_1g_lp,bench_ingress_gbps,512
+mre_slice_1g_lp,bench_lone_cell_latency_cycles,16
+mre_slice_1g_lp,bench_workload_end_ns,13123.5
+mre_slice_1g_lp,bench_workload_start_ns,9124.3
+mre_slice_1g_lp,cell_area_um2,7489.64
+mre_slice_1g_lp,core_area_um2,42719.4
+mre_slice_1g_lp,die_area_um2,43635.4
+mre_slice_1g_lp,excepted_endpoints,328
+mre_slice_1g_lp,exceptions,10
+mre_slice_1g_lp,hold_slack_ns,0.013446
+mre_slice_1g_lp,max_delays_ns,11
+mre_slice_1g_lp,period_ns,1
+mre_slice_1g_lp,power_mw,95.7323
+mre_slice_1g_lp,setup_slack_ns,0.046273
+mre_slice_1g_lp,synth_cells,34520
+mre_slice_1g_lp,timed_endpoints,32866
+mre_slice_1g_lp,wire_length_um,709708
 mre_slice_eco1,bench_cycles,14990
 mre_slice_eco1,bench_egress_gbps,460.8
 mre_slice_eco1,bench_idle_end_ns,23081.6
@@ -62,3 +83,24 @@ mre_slice_eco1,setup_slack_ns,0.114293
 mre_slice_eco1,synth_cells,34419
 mre_slice_eco1,timed_endpoints,32866
 mre_slice_eco1,wire_length_um,692247
+mre_slice_lp,bench_cycles,14990
+mre_slice_lp,bench_egress_gbps,460.8
+mre_slice_lp,bench_idle_end_ns,23081.6
+mre_slice_lp,bench_idle_start_ns,9749.6
+mre_slice_lp,bench_ingress_gbps,460.8
+mre_slice_lp,bench_lone_cell_latency_cycles,16
+mre_slice_lp,bench_workload_end_ns,13909.2
+mre_slice_lp,bench_workload_start_ns,9465.2
+mre_slice_lp,cell_area_um2,7140.39
+mre_slice_lp,core_area_um2,42719.4
+mre_slice_lp,die_area_um2,43635.4
+mre_slice_lp,excepted_endpoints,328
+mre_slice_lp,exceptions,10
+mre_slice_lp,hold_slack_ns,0.013229
+mre_slice_lp,max_delays_ns,11.111
+mre_slice_lp,period_ns,1.111
+mre_slice_lp,power_mw,86.9541
+mre_slice_lp,setup_slack_ns,0.067454
+mre_slice_lp,synth_cells,34419
+mre_slice_lp,timed_endpoints,32866
+mre_slice_lp,wire_length_um,692247
