@@ -119,18 +119,19 @@ workloads again on the swapped netlist.
      - 18.20% to 14.63%
 
 On 1.1 the swaps alone reach the target, since its paths hold about 117 ps of slack against a 55.6 ps
-guard, so the lever there is the swap stage alone. On the grade the swaps would leave 14.63% by the breakdown's timer, 0.37 points under the target, a
-margin that rests on every allowed swap and on the breakdown's timer. The cell buffer's idle dynamic power
-is 70% of the grade's idle dynamic power and has one cause, so the grade's lever is that cause, removed
-in the RTL (``lp/lp_rtl.patch``): a bank pair's address and write data follow the owner only in a cycle in
-which the owner enables the bank pair, and stay on writer 0's otherwise. The change is invisible at the
+guard, so the lever there is the swap stage alone. On the grade the swaps would leave 14.63% by the
+breakdown's timer, 0.37 points under the target, a margin that rests on every allowed swap and on the
+breakdown's timer. The cell buffer's idle dynamic power is 70% of the grade's idle dynamic power and has
+one cause, so the grade's lever is that cause, removed in the RTL (``lp/lp_rtl.patch``): a bank pair's
+address and write data follow the owner only in a cycle in which the owner enables the bank pair, and stay
+on writer 0's otherwise. The change is invisible at the
 ports, since a bank pair reads or writes only with its chip enable high. It needs a new layout of the grade
 in the same slot, followed by the swap stage.
 
 On the new layout (``make lp_breakdown_1g_layout``) the cell buffer's idle dynamic power is 67 uW against
-1,623 uW on g1-r1, and the whole idle dynamic power 742 uW against 2,297 uW; the tree above the gates (472 uW)
-is now most of it. Its standby at ``SS_aged`` is 10.56% before any swap, and a dry run of the swaps on it
-gives 6.57%.
+1,623 uW on g1-r1, and the whole idle dynamic power 742 uW against 2,297 uW. The tree above the gates
+(472 uW) is now most of it. Its standby at ``SS_aged`` is 10.56% before any swap, and a dry run of the
+swaps on it gives 6.57%.
 
 The patch follows ECO 1's pattern. It applies to a copy of ECO 1's patched RTL in ``build/1g_lp/rtl``, the
 grade's bench (ECO 1's bench with the grade's patch) passes on it unchanged (``signoff run
@@ -503,8 +504,8 @@ The frozen check found 0 changes in ports, pins, pin order, outline, placement, 
 each of M1 to M9 and V1 to V9 on both, and the goals read 46,221 and 43,287 resized cells (ceilings 46,500
 and 43,500), with none added, removed or moved and no net rerouted. The release runs in the project's
 checkout, which compare the lock and the record, end in ``SIGNOFF PASS`` with nothing open: release-lp
-(30 passed) and release-1g-lp (30 passed), and those of 1.0, 1.1 and the 1.2 grade on the same layouts (release-r26,
-29 passed; release-eco1-r26 and release-1g-r26, 30 passed each).
+and release-1g-lp (30 passed each), and those of 1.0, 1.1 and the 1.2 grade on the same layouts
+(release-r26, 29 passed; release-eco1-r26 and release-1g-r26, 30 passed each).
 
 What failed or went unchecked
 -----------------------------
