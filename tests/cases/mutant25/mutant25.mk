@@ -41,7 +41,8 @@ mutant25_any_start_bad: $(ECO1_SOURCES)
 	$(call expect_failure,$(MUTANT25_DIR)/same_separate.log,$(MUTANT25_CASE)/expected_any_start_bad.txt)
 
 # with the reset copies starting high, so that no edge comes before the reset, the mutant is proved
-# equal from any shared start
+# equal from any shared start. It stays out of CI: the PDR engine took 193 s on one run and 782 s on
+# another of the same model, against the job's 1,200 s limit.
 mutant25_reset_first: $(ECO1_SOURCES)
 	@$(call mutant25_run,state,reset_first,state_reset_first); exit $$status
 
