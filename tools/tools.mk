@@ -112,3 +112,26 @@ $(ECO1_SYNTH_DIR)/$(TOP).v: $(KIT_DIR)/kit.mk $(BUILD)/eco1/sources.done $(SYNTH
 	FLOW_HOME=$(FLOW_HOME) RESETS="$(RESETS)" THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(ECO1_RTL_FILES) \
 	  > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
 	cat $(ECO1_SYNTH_DIR)/results.txt $(ECO1_SYNTH_DIR)/counts.txt
+
+# the patched RTL of ECO 2, synthesized for each grade as the released RTL was: the layouts of both
+# ECO configurations are proved against these
+ECO2_SYNTH_DIR = $(BUILD)/eco2/synth
+ECO2_1G_SYNTH_DIR = $(BUILD)/1g_eco2/synth
+
+.PHONY: eco2_synth eco2_1g_synth
+
+eco2_synth: $(ECO2_SYNTH_DIR)/$(TOP).v
+
+eco2_1g_synth: $(ECO2_1G_SYNTH_DIR)/$(TOP).v
+
+define eco2_synth_rule
+$(1)/$(TOP).v: $(KIT_DIR)/kit.mk $(BUILD)/eco2/sources.done $(2) tools/synth.tcl
+	rm -rf $(1)
+	mkdir -p $(1)
+	TOP=$(TOP) KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(1) SYNTH_SDC=$(2) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	FLOW_HOME=$(FLOW_HOME) RESETS="$(RESETS)" THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $$(ECO2_RTL_FILES) \
+	  > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+	cat $(1)/results.txt $(1)/counts.txt
+endef
+$(eval $(call eco2_synth_rule,$(ECO2_SYNTH_DIR),$(SYNTH_SDC)))
+$(eval $(call eco2_synth_rule,$(ECO2_1G_SYNTH_DIR),constraints/$(TOP)_1g_func.sdc))
