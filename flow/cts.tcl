@@ -17,7 +17,7 @@ set sum_x 0
 set sum_y 0
 set count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential]} {
+  if {[[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     incr sum_x $x
     incr sum_y $y

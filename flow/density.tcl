@@ -20,7 +20,7 @@ foreach region [$block getRegions] {
   set top [$box yMax]
   set packed {}
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [$inst getGroup] ne "NULL"} {
+    if {[$inst isFixed] || [$inst getGroup] ne "NULL" || [string match spare_* [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] x y

@@ -79,7 +79,7 @@ set tolerance 10.0
 set registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match ICG* [$master getName]]} {
+  if {![$master isSequential] || [string match ICG* [$master getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set arrival [rising_arrival "[$inst getName]/CLK"]

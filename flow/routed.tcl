@@ -9,7 +9,7 @@ set threshold 83.0
 set swapped {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match *_ASAP7_75t_L [$master getName]] || [$master isSequential]} {
+  if {![string match *_ASAP7_75t_L [$master getName]] || [$master isSequential] || [string match spare_* [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -24,6 +24,9 @@ proc read_register {inst} {
   return 0
 }
 
+# registers named in SCAN_STRONG take SDFHx3 as well: a later change in metal taps their outputs, which
+# as SDFHx1 already stand near the transition limit
+
 # the scan twin of DFFHQNxN is SDFHxN, which has the same QN output, so the netlist keeps its
 # polarity. The two masters differ in pin count, so each flop is made anew under its old name.
 # flops without a twin are left and reported, and the floorplan check counts them.
@@ -38,6 +41,11 @@ foreach inst [$block getInsts] {
   if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive flavour]} {
     if {[read_register $inst]} {
       set drive 3
+    }
+    foreach pattern [expr {[info exists ::env(SCAN_STRONG)] ? $::env(SCAN_STRONG) : ""}] {
+      if {[string match $pattern [$inst getName]]} {
+        set drive 3
+      }
     }
     set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_$flavour"]
     if {$twin eq "NULL"} {

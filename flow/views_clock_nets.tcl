@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. scripts read_final.tcl]
+source [file join [file dirname [info script]] .. scripts spare_report.tcl]
 
 set corner $::env(VIEWS_CORNER)
 set transition_limit 50.0
@@ -70,10 +71,16 @@ foreach clock [all_clocks] {
 }
 
 # clock nets, found upward from the clock pins of flip-flops, macros and clock gates through
-# buffers, inverters and gates
+# buffers, inverters and gates; a free spare flip-flop's clock pin sits on its group's tie net
+set spares [spare_cells $block]
+set passed_over 0
 set clock_nets [dict create]
 foreach inst [$block getInsts] {
   if {![is_sink [$inst getMaster]]} {
+    continue
+  }
+  if {[is_free_spare $spares [$inst getName]]} {
+    incr passed_over
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -96,6 +103,8 @@ while {[llength $pending]} {
     lappend pending [$upper getName]
   }
 }
+
+puts "clock nets pass over $passed_over free spare flip-flops, of [dict size $spares] cells named spare_"
 
 # level of each net: 0 at its clock port, one more behind each buffer, inverter or gate
 set failures 0

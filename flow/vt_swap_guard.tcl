@@ -263,7 +263,10 @@ proc vt_settle {swapped} {
 }
 
 # endpoints that stood under the guard and lost slack
+# SWAP_CLOCK_LOSS_PS lets such a path lose a little through its clocks: swapped flip-flops on other
+# leaves of the same buffers move its edges by up to about a picosecond
 proc vt_lost {under} {
+  set allowed [expr {[info exists ::env(SWAP_CLOCK_LOSS_PS)] ? $::env(SWAP_CLOCK_LOSS_PS) : 0.0}]
   set lost {}
   foreach end [dict keys $under] {
     set pin [get_pins -quiet $end]
@@ -271,11 +274,43 @@ proc vt_lost {under} {
       set pin [get_ports $end]
     }
     set path [find_timing_paths -path_delay max -to $pin]
-    if {[get_property $path slack] < [dict get $under $end]} {
+    if {[get_property $path slack] < [dict get $under $end] - $allowed} {
       lappend lost $path
     }
   }
   return $lost
+}
+
+proc vt_restore_side_loads {under lost swapped} {
+  set block [ord::get_db_block]
+  set loads [dict create]
+  foreach path $lost {
+    set end [get_full_name [get_property $path endpoint]]
+    utl::info FLW 1104 [format "flavour swaps: %s at %.2f ps, %.2f ps at the start" $end [get_property $path slack] \
+      [dict get $under $end]]
+    foreach point [get_property $path points] {
+      set iterm [$block findITerm [get_full_name [get_property $point pin]]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        dict set loads [[$load getInst] getName] 1
+      }
+    }
+  }
+  set kept {}
+  set returned 0
+  foreach entry $swapped {
+    lassign $entry name master twin
+    if {[dict exists $loads $name]} {
+      vt_swap_master $name $master
+      incr returned
+    } else {
+      lappend kept $entry
+    }
+  }
+  utl::info FLW 1105 "flavour swaps: $returned cells on the nets of those paths go back"
+  return $kept
 }
 
 # a path under the guard holds no swapped cell, so it can lose slack only through its clocks: a
@@ -321,6 +356,12 @@ proc vt_restore_under_guard {under swapped} {
     set kept [lreverse $kept]
     utl::info FLW 989 "flavour swaps: [llength $lost] paths under the guard lost slack, $returned flip-flops on their leaves go back"
     set swapped $kept
+
+    # with no swapped flip-flop on their leaves, such a path can still lose slack through the input
+    # pins that swapped cells hang on its nets, which differ by flavour: those cells go back
+    if {$returned == 0} {
+      set swapped [vt_restore_side_loads $under $lost $swapped]
+    }
   }
   return [list $swapped [llength [vt_lost $under]]]
 }

@@ -48,6 +48,22 @@ proc write_list {path} {
 
 if {$::env(SWAP_MODE) eq "func"} {
   set excluded [vt_clock_cells]
+  set spares 0
+  set kept_registers 0
+  set keep [expr {[info exists ::env(SWAP_KEEP)] ? $::env(SWAP_KEEP) : ""}]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      dict set excluded [$inst getName] [[$inst getMaster] getName]
+      incr spares
+    }
+    foreach pattern $keep {
+      if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+        dict set excluded [$inst getName] [[$inst getMaster] getName]
+        incr kept_registers
+      }
+    }
+  }
+  puts "swap plan: $spares spare cells and $kept_registers registers named in SWAP_KEEP kept"
   set under [vt_under_guard]
   set leaf_flops [vt_leaf_flops $under]
   set excluded [dict merge $excluded $leaf_flops]

@@ -9,6 +9,10 @@ LP_SLEW_PS = 82.8
 LP_MARGIN_PS = 8
 LP_FREE_PS = 150
 LP_BATCH = 1000
+# slack that a path under the guard may lose through its clocks; release 1.3's stages allow none
+LP_CLOCK_LOSS_PS = 0
+# registers that keep their flavour, by name; release 1.3's stages name none
+LP_KEEP =
 
 # guards: 5% of the period
 LP_GUARD_PS_900 = 55.6
@@ -101,8 +105,8 @@ lp_breakdown_1g_lp: $(LP_TABLE)
 # $(6) list read, $(7) list written
 swap_plan = SWAP_MODE=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 OWN_DEF=$(3).def SWAP_SPEF=$(2)/plan/start.spef \
 	SWAP_LIBS="$(OWN_CORNER_LIBS_SS_aged) $(call kit_list,KIT_MACRO_LIBS)" SWAP_SDC=$(4) SWAP_GUARD_PS=$(5) SWAP_MARGIN_PS=$(LP_MARGIN_PS) \
-	SWAP_SLEW_PS=$(LP_SLEW_PS) SWAP_FREE_PS=$(LP_FREE_PS) SWAP_BATCH=$(LP_BATCH) SWAP_TABLE=$(LP_TABLE) \
-	SWAP_PLAN=$(6) SWAP_OUT=$(7) $(ROUTER_RUN) flow/vt_swap_plan.tcl > $(2)/plan/$(1).log 2>&1 \
+	SWAP_SLEW_PS=$$(LP_SLEW_PS) SWAP_FREE_PS=$(LP_FREE_PS) SWAP_BATCH=$(LP_BATCH) SWAP_TABLE=$(LP_TABLE) \
+	SWAP_CLOCK_LOSS_PS=$$(LP_CLOCK_LOSS_PS) SWAP_KEEP="$$(LP_KEEP)" SWAP_PLAN=$(6) SWAP_OUT=$(7) $(ROUTER_RUN) flow/vt_swap_plan.tcl > $(2)/plan/$(1).log 2>&1 \
 	&& test "$$$$(tail -1 $(2)/plan/$(1).log)" = PASS || { tail -20 $(2)/plan/$(1).log; exit 1; }; \
 	grep -E '^(swap plan|lost slack|\[INFO FLW)' $(2)/plan/$(1).log
 

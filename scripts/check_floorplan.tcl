@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spare_report.tcl]
+
 set platform $::env(PLATFORM_DIR)
 set failures 0
 
@@ -309,11 +311,22 @@ proc clock_port {inst} {
   }
   return ""
 }
+
+# free spare flip-flops stay off the chains until an ECO takes them
+set spares [spare_cells $block]
+puts "spare cells: [dict size $spares] named spare_, [llength [free_spare_names $spares]] free and passed over\
+  by the scan rules"
+
 set flops 0
+set free_flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[is_free_spare $spares [$inst getName]]} {
+    incr free_flops
     continue
   }
   if {[string match SDF* [$master getName]]} {
@@ -322,8 +335,11 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
   }
 }
-verdict scan_flops [expr {[llength $plain] == 0 && $flops > 0}] \
-  "$flops scan flops, [llength $plain] flops without scan[expr {[llength $plain] ? ": [lrange $plain 0 2]" : ""}]"
+set detail "$flops scan flops, [llength $plain] flops without scan[expr {[llength $plain] ? ": [lrange $plain 0 2]" : ""}]"
+if {$free_flops} {
+  append detail ", $free_flops free spares passed over"
+}
+verdict scan_flops [expr {[llength $plain] == 0 && $flops > 0}] $detail
 
 # the SI pin that a net reaches, through the buffers and inverters that repair may have put in
 proc next_scan_input {net} {

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spare_report.tcl]
+
 set platform $::env(PLATFORM_DIR)
 set kit $::env(KIT_DIR)
 set failures 0
@@ -81,6 +83,36 @@ verdict clocks [expr {$clocks > 0}] "$clocks clocks defined"
 
 # every endpoint timed, every register clocked, no loop
 lassign [run_quietly {check_setup -verbose}] failed result lines
+
+# free spare cells are passed over: their clock pins sit on the group's tie net, and a heading
+# goes with the last of its pins
+set spares [spare_cells $block]
+set sections {}
+set passed_over 0
+foreach line $lines {
+  if {![string match {  *} $line] || [llength $sections] == 0} {
+    lappend sections [list $line {} 0]
+    continue
+  }
+  lassign [lindex $sections end] heading items dropped
+  set pin [string trim $line]
+  if {[is_free_spare $spares [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
+    incr dropped
+    incr passed_over
+  } else {
+    lappend items $line
+  }
+  lset sections end [list $heading $items $dropped]
+}
+set lines {}
+foreach section $sections {
+  lassign $section heading items dropped
+  if {$dropped == 0 || [llength $items] > 0} {
+    lappend lines [expr {$dropped ? "$heading ($dropped pins of free spares passed over)" : $heading}] {*}$items
+  }
+}
+puts "spare cells: [dict size $spares] named spare_, [llength [free_spare_names $spares]] free,\
+  $passed_over of their pins passed over"
 set headings 0
 foreach line $lines {
   if {![string match {  *} $line]} {

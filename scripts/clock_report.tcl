@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] read_final.tcl]
+source [file join [file dirname [info script]] spare_report.tcl]
 
 set corner $::env(OWN_CORNER)
 set skew_limit 80.0
@@ -59,12 +60,19 @@ proc sta_pin {iterm} {
   return [[dict get $timer_cells $name] find_pin [[$iterm getMTerm] getName]]
 }
 
-# sinks: clock pins of flip-flops, macros and clock gates
+# sinks: clock pins of flip-flops, macros and clock gates; a free spare flip-flop's clock pin is on
+# its group's tie net and no sink
+set spares [spare_cells $block]
+set passed_over 0
 set arrivals [dict create]
 set clock_nets [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_sink $master]} {
+    continue
+  }
+  if {[is_free_spare $spares [$inst getName]]} {
+    incr passed_over
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -93,6 +101,8 @@ foreach inst [$block getInsts] {
     dict set clock_nets [[$iterm getNet] getName] 1
   }
 }
+
+puts "clock sinks pass over $passed_over free spare flip-flops, of [dict size $spares] cells named spare_"
 
 # the clock nets, found upward from the sinks through buffers, inverters and gates
 set pending [dict keys $clock_nets]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] read_final.tcl]
+source [file join [file dirname [info script]] spare_report.tcl]
 
 set gated_limit_pct 90.0
 set standby_limit_pct 15.0
@@ -11,14 +12,21 @@ set judged [expr {$corner eq "TT"}]
 set standby_judged [expr {$corner in $::env(OWN_STANDBY_CORNERS)}]
 set tag [string tolower $corner]
 
-# flip-flops behind a clock gate, through any buffers and inverters of the tree
+# flip-flops behind a clock gate, through any buffers and inverters of the tree; free spare
+# flip-flops count among them, clocked from their tie nets and so not gated
+set spares [spare_cells $block]
 set flops 0
 set gated 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     continue
   }
   incr flops
+  if {[is_free_spare $spares [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -42,6 +50,7 @@ if {$flops == 0} {
   exit 1
 }
 set gated_pct [expr {100.0 * $gated / $flops}]
+puts "gated share counts $spare_flops free spare flip-flops as not gated, of [dict size $spares] cells named spare_"
 if {$judged} {
   puts "FIGURE flops $flops"
   puts "FIGURE gated_flops $gated"

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] read_final.tcl]
+source [file join [file dirname [info script]] spare_report.tcl]
 
 set aspect_target 1.5
 set aspect_tolerance_pct 1.0
@@ -14,6 +15,8 @@ set core_area [expr {[$core dx] / $units * [$core dy] / $units}]
 set aspect [expr {$die_width / $die_height}]
 
 # utilization, with fill and decap left out
+set spares [spare_cells $block]
+set spare_area 0.0
 set cell_area 0.0
 set macro_area 0.0
 set placed 0
@@ -21,6 +24,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
     continue
+  }
+  if {[dict exists $spares [$inst getName]]} {
+    set spare_area [expr {$spare_area + [$master getWidth] / $units * [$master getHeight] / $units}]
   }
   if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
     puts "error: [$inst getName] is not placed"
@@ -41,6 +47,8 @@ if {$placed == 0 || $core_area <= 0} {
   exit 1
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "utilization counts %d cells named spare_, %d of them free, %.1f um2" [dict size $spares] \
+  [llength [free_spare_names $spares]] $spare_area]
 
 puts [format "FIGURE die_width_um %.2f" $die_width]
 puts [format "FIGURE die_height_um %.2f" $die_height]

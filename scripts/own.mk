@@ -9,7 +9,9 @@ OWN_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OWN_STA) -no_init -threads
 OWN_FINAL = build/flow/mre_slice_final
 OWN_SDC = constraints/mre_slice_func.sdc
 OWN_MODELS = models/icg_asap7.v models/fakeram_256x128.v models/fakeram_256x64.v models/fakeregfile_128x64.v
-OWN_CHECKS = own_scan_shift own_xcheck own_clock_report own_gating_power own_slvt_share own_outline
+# layouts with spare cells add own_spare_report
+OWN_EXTRA_CHECKS ?=
+OWN_CHECKS = own_scan_shift own_xcheck own_clock_report own_gating_power own_slvt_share own_outline $(OWN_EXTRA_CHECKS)
 OWN_KIT = $(KIT_DIR)/kit.mk
 
 .PHONY: own_checks own_checks_bad $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS))
@@ -145,6 +147,27 @@ own_outline_bad:
 	@mkdir -p $(OWN_BUILD)
 	-@OWN_DEF=$(OWN_CASES)/own_outline/layout.def $(OWN_RUN) scripts/outline.tcl > $(OWN_BUILD)/outline_bad.log 2>&1
 	$(call expect_failure,$(OWN_BUILD)/outline_bad.log,$(OWN_CASES)/own_outline/expected.txt)
+
+# spare groups by kind and flavour, their leakage at SS_aged, their reach over the rows, regions and
+# units, and the list of free spares for the next ECO: $(1) layout, $(2) free list, $(3) log, $(4) standby log
+OWN_SPARE_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(call kit_list,KIT_MACRO_LEFS)
+OWN_SPARE_BAD_DEF = $(BUILD)/lp/flow/mre_slice_lp.def
+spare_report_run = $(PYTHON) scripts/spare_report.py --def $(1) $(addprefix --lef ,$(OWN_SPARE_LEFS)) \
+	$(addprefix --liberty ,$(call kit_list,KIT_SS_AGED_LIBS)) $(addprefix --standby-log ,$(4)) --free-list $(2) > $(3) 2>&1
+
+.PHONY: own_spare_report own_spare_report_bad
+
+own_spare_report:
+	@mkdir -p $(OWN_BUILD)
+	@$(call spare_report_run,$(OWN_FINAL).def,$(OWN_BUILD)/free_spares.txt,$(OWN_BUILD)/spare_report.log,$(OWN_BUILD)/gating_power_ss_aged.log); \
+	status=$$?; grep -E '^(FIGURE|PASS|FAIL|spare|error)' $(OWN_BUILD)/spare_report.log; exit $$status
+
+# release 1.3's layout, which holds no spare cells
+own_spare_report_bad:
+	@mkdir -p $(OWN_BUILD)
+	-@$(call spare_report_run,$(OWN_SPARE_BAD_DEF),$(OWN_BUILD)/free_spares_bad.txt,$(OWN_BUILD)/spare_report_bad.log)
+	$(call expect_failure,$(OWN_BUILD)/spare_report_bad.log,$(OWN_CASES)/own_spare_report/expected.txt)
 
 # clock gate enables during the bench's idle run on the RTL, with a probe bound into every gate
 GATING_BUILD = build/gating

@@ -9,6 +9,7 @@ import re
 import sys
 
 from gate_netlist import Netlist, is_buffer, is_flop, is_inverter, port_declarations
+from spare_report import netlist_spares
 
 CHAINS = 16
 EXTRA_CYCLES = 48
@@ -112,6 +113,11 @@ def prepare(args):
     for chain in chains:
         print("chain %2d: %d flops, %s" % (chain["chain"], chain["length"],
                                            "inverted" if chain["inverted"] else "not inverted"))
+    # a free spare flip-flop has its scan input on the group's tie net, so no chain reaches it
+    spares = netlist_spares(netlist)
+    free = [name for name, state in spares.items() if state == "free"]
+    print("chains pass over %d free spare cells of %d named spare_, %d of them flip-flops" % (
+        len(free), len(spares), sum(is_flop(netlist.cells[name]) for name in free)))
     return 0
 
 

@@ -6,6 +6,7 @@ import re
 import sys
 
 from gate_netlist import Netlist
+from spare_report import netlist_spares
 
 LIMIT_PCT = 28.0
 
@@ -32,6 +33,11 @@ def main():
         print("error: %d unread statements, cells of no known kind: %s" % (len(netlist.unread), " ".join(sorted(unknown)[:5])))
         print("FAIL")
         return 1
+
+    spares = netlist_spares(netlist)
+    free = [name for name, state in spares.items() if state == "free"]
+    lvt = sum(netlist.cells[name].endswith("_ASAP7_75t_L") for name in spares)
+    print("spare cells counted: %d named spare_, %d free, %d LVT" % (len(spares), len(free), lvt))
 
     share = 100.0 * flavours.get("SL", 0) / cells
     for flavour in sorted(flavours):

@@ -6,7 +6,8 @@ import os
 import re
 import sys
 
-from gate_netlist import Netlist, port_declarations
+from gate_netlist import Netlist, is_flop, port_declarations
+from spare_report import netlist_spares
 
 CONTROL_OUTPUTS = ["ing0_ready", "ing1_ready", "egr0_valid", "egr1_valid", "egr0_sop", "egr1_sop",
                    "egr0_link", "egr1_link", "apb_pready", "apb_pslverr"]
@@ -75,6 +76,10 @@ def prepare(args):
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "xcheck_tb.sv"), "w") as handle:
         handle.write("\n".join(lines))
+    spares = netlist_spares(netlist)
+    free = [name for name, state in spares.items() if state == "free"]
+    print("simulation passes over %d free spare cells of %d named spare_: %d free flip-flops stay X, "
+          "their outputs unloaded" % (len(free), len(spares), sum(is_flop(netlist.cells[name]) for name in free)))
     return 0
 
 

@@ -1,0 +1,2 @@
+source $::env(SCAN_STITCH_TCL)
+source $::env(SPARES_TCL)
