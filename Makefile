@@ -16,6 +16,9 @@ include eco/eco1.mk
 include grade1g/grade1g.mk
 include tests/cases/mutant25/mutant25.mk
 include lp/lp.mk
+include sp/sp.mk
+include eco/eco2.mk
+include scripts/bank_idle.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/mre_slice.toml
@@ -41,8 +44,15 @@ help:
 	@echo "               own checks, hand-off views and abstract comparisons of both 1.3 layouts"
 	@echo "make lp_breakdown_eco1, lp_breakdown_1g, lp_breakdown_1g_layout, lp_pictures"
 	@echo "               standby power by class with a dry run of the swaps, and the flavour pictures"
-	@echo "make signoff   every stage of 1.0, ECO 1, the 1 GHz grade and both 1.3 configurations, and the"
-	@echo "               whole sign-off of each"
+	@echo "make sp, sp1g  release 1.4's bases: both grades anew with spare cells (make sp_final, sp1g_final),"
+	@echo "               then the swap stage, into build/sp and build/1g_sp"
+	@echo "make eco2, eco2_1g"
+	@echo "               ECO 2 in metal only on each routed base, into build/eco2 and build/1g_eco2"
+	@echo "make sp_own_checks, sp1g_own_checks, eco2_own_checks, eco2_1g_own_checks, sp_views, eco2_views, ..."
+	@echo "               own checks (the spare report among them), views and abstract comparisons of all four"
+	@echo "make sp_pictures, eco2_pictures"
+	@echo "               the bases with their spare groups, and the ECO layouts with the spares they use"
+	@echo "make signoff   every stage of releases 1.0 to 1.4 and the whole sign-off of all nine configurations"
 	@echo "make model     the Murphi models (not in CI)"
 
 # function: lock, design description, bench, coverage and mutants on the RTL
@@ -53,7 +63,8 @@ ci-function: kit
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/mre_slice_place.def --out build/signoff/ci_early
 
-CI_STEPS = ci-function ci-eco1-function ci-grade1g-function ci-lp-function grade1g_constraints_check grade1g_constraints_check_bad mutant25_proof mutant25_proof_bad mutant25_any_start mutant25_any_start_bad kit_check kit_check_bad own_gating_idle own_gating_idle_bad synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad
+CI_STEPS = ci-function ci-eco1-function ci-grade1g-function ci-lp-function ci-sp-function ci-eco2-function eco2_bench eco2_bench_bad \
+  own_bank_idle own_bank_idle_bad own_bank_idle_mutant13 grade1g_constraints_check grade1g_constraints_check_bad mutant25_proof mutant25_proof_bad mutant25_any_start mutant25_any_start_bad kit_check kit_check_bad own_gating_idle own_gating_idle_bad synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad
 
 # every step runs, and the closing line counts them
 ci:
