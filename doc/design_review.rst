@@ -220,3 +220,62 @@ that covers it. A later change to the architecture is reviewed in the same way a
        in the flow's extraction and 90 ps on the sign-off's parasitics, in both modes.
      - The sign-off's electrical check in both modes, and the swap stage's count of swaps taken back
        for transition.
+   * - DR-24
+     - serious
+     - The swap stage spends slack down to its guard, and ECO 2 taps the event registers that start
+       the counter paths; a tap of 1.4 to 3.2 fF on an RVT SDFHx1 output costs 8 to 24 ps and 13 ps of
+       transition per fF, and a metal-only change can neither resize nor buffer with new cells.
+     - The guard binds the swap stage only. Taps go through spare buffers beside the source when far,
+       loaded or read twice, spare groups stand in the register block on a finer grid, and the
+       register block's request, state and event registers are SDFHx3 and stay LVT in the bases.
+     - The sign-off's slack check on both ECO layouts, and ``make eco2_paths`` (the worst setup and
+       hold from every tapped register and into every pin where the change ends, before and after),
+       in the spare and ECO 2 run record.
+   * - DR-25
+     - serious
+     - The router moves neighbours and clock trunks whatever their wire type, the flow's top routing
+       layer is M7, and ECO 1's route step takes the fill out, so held layers M6 to M9 and kept base
+       layers would fail.
+     - Only the touched nets are routed, on M2 to M5, in a session in which every other net's wiring
+       is special and fixed, and their wires are spliced back into the base; the fill stays.
+     - The frozen check's base layers and layers M6 to M9 and V5 to V9, and the goal on rerouted nets
+       (94 and 91 against 95), on both ECO layouts.
+   * - DR-26
+     - serious
+     - Spare flip-flops with tied clocks stop the scan stitcher and fail the floorplan and flow checks.
+     - Spares carry the prefix ``spare_`` and are created after stitching; the scan, floorplan and flow
+       checks and every own check pass over free spares and say so; the gated share counts spare
+       flip-flops as not gated.
+     - CI's floorplan and flow checks with their bad cases, and the own checks on the four new layouts.
+   * - DR-27
+     - serious
+     - ECO 1's bench writes random data to ``STATUS`` and expects an error, and requires bits 31:17 at 0
+       while drops occur; on ECO 2's RTL these fail.
+     - The ECO 2 bench patch computes ``DROP_SEEN`` in the model with the same-cycle rule, takes
+       ``STATUS`` out of the read-only list with a check that a write changes no other bit, and compares
+       bit 17 in the busy-status check. Its new test fails on release 1.3's RTL.
+     - The sign-off's bench on both ECO configurations, and ``make eco2_bench_bad`` in CI.
+   * - DR-28
+     - minor
+     - The ECO's new clock leaf is held to 50 ps, and the worst clock transitions stand near 46 ps.
+     - The leaf is chosen with room under 40 ps and held to 46 ps on the router's extraction.
+     - The ECO route session's clock check, the own clock report and the sign-off's electrical check on
+       both ECO layouts.
+   * - DR-29
+     - minor
+     - The planned 15 to 20 gates hold only if new gates are fed from the base's own nets.
+     - The change is mapped from the base's register outputs as ECO 1 was; it takes 30 gates and a
+       flip-flop, with buffers and inverters for taps and long nets.
+     - The ECO stage's mapping report (each spare used, its kind and distance), in the run record.
+   * - DR-30
+     - minor
+     - Guides fence other cells out, so a placer's grid of spares misses the columns and channels.
+     - Spare groups are created inside each region and guide that the grid leaves without one.
+     - The own spare report: groups in each region and unit, and the farthest row site from a group.
+   * - DR-31
+     - minor
+     - Near the APB pins the nearest chain may be an ``apb_pclk`` chain, and a chain one longer than the
+       rest breaks the balance.
+     - The ECO's flip-flop joins a ``clk`` chain of the shortest length, between two neighbouring
+       flip-flops near it.
+     - The own scan shift check through every chain on both ECO layouts.

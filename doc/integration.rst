@@ -583,6 +583,30 @@ corners, with the largest difference 16.5 ps pessimistic (hold of ``ing1_data[23
 1.1's, with 46.6 ps of skew and 275.6 ps of insertion at ``SS_aged`` (release 1.1: 46.8 and 275.8 ps, as
 the RVT flip-flops load the leaves a little less), and the 1 GHz layout's has 42.8 and 291.5 ps.
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``STATUS.DROP_SEEN`` to both grades (interface document, Drop summary) and places
+spare cells over the core, so that this change and later fixes can be made in metal only
+(specification, Spare cells). Both grades are laid out anew from one RTL, which is release 1.1's with
+the bank-input change of release 1.3, with about 1,450 spare cells placed over the core. Their
+threshold flavours are then swapped for standby power as in release 1.3. ``DROP_SEEN`` is made on each
+routed base in metal only and uses about 45 of the spare cells.
+
+The footprint is unchanged against the released slot. The outline, the pins and their order on each
+edge stay as they are and no port is added, so the parent changes nothing in the slot or its wiring.
+The timing models change a little, through the register block's APB read path, and the leakage
+includes the spare cells. The parent must read the new timing views and time the slot again with them.
+The scan chains keep their count, and one ``clk`` chain is one flip-flop longer because the
+``DROP_SEEN`` flip-flop joins one of the shorter chains. The chain lengths stay balanced within one
+flip-flop. The parent must load its scan patterns again for the changed chain, from the netlist view of
+release 1.4.
+
+For software, ``STATUS`` becomes writable. Bit 17 is cleared by a write of 1, and the other bits are
+unchanged and stay read-only. Software that never writes ``STATUS`` runs unchanged. Software that wrote
+``STATUS`` and relied on the error response must be changed, because such a write now ends without an
+error.
+
 Known limits
 ------------
 

@@ -14,7 +14,8 @@ The slice comes in two speed grades with the same ports, registers and behaviour
 at 1.000 ns, with the function of release 1.1. The external budgets below are the same for both, so
 the 1 GHz grade leaves 111 ps less inside the slice. The egress and ingress throughput rises with the
 clock from 460.8 to 512.0 Gb/s, and a lone cell still leaves within 20 cycles. The APB clock stays at
-100 MHz and must be no faster than ``clk`` in either grade.
+100 MHz and must be no faster than ``clk`` in either grade. Release 1.4 adds ``STATUS.DROP_SEEN`` to
+both grades (Drop summary).
 
 Ports
 -----
@@ -464,9 +465,9 @@ uses aligned addresses only.
      - bits 7:0, bit n enables link n
    * - 0x00C
      - ``STATUS``
-     - RO
+     - RO, bit 17 W1C
      - 0x00010100 when idle
-     - bits 8:0 ``FREE_COUNT``, bit 16 ``QUEUES_EMPTY``
+     - bits 8:0 ``FREE_COUNT``, bit 16 ``QUEUES_EMPTY``, bit 17 ``DROP_SEEN`` (release 1.4)
    * - 0x010
      - ``TBL_INDEX``
      - RW
@@ -530,12 +531,12 @@ uses aligned addresses only.
      - copies sent on link n
 
 Unused bits read 0, and writes to them are ignored. ``FREE_COUNT`` counts free buffer slots and
-reads 256 when the slice is idle. ``QUEUES_EMPTY`` is 1 when no queue holds a cell. Counters are 32
-bits, wrap, and are cleared by core reset only. A ``TBL_DATA`` read returns the 32 stored bits
-without a parity check.
+reads 256 when the slice is idle. ``QUEUES_EMPTY`` is 1 when no queue holds a cell. ``DROP_SEEN`` is
+1 when a drop counter has stepped since the bit was last cleared. Counters are 32 bits, wrap, and are
+cleared by core reset only. A ``TBL_DATA`` read returns the 32 stored bits without a parity check.
 
 An access to an unmapped address, or a write to an RO register, ends with ``apb_pslverr`` = 1 and
-has no effect.
+has no effect. A write to ``STATUS`` ends without an error and changes ``DROP_SEEN`` only.
 
 Table auto-increment
 ~~~~~~~~~~~~~~~~~~~~
@@ -561,6 +562,30 @@ is high only in the last cycle of an access. While the core is out of reset an a
 ``apb_pclk`` cycles. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are registered.
 ``apb_prdata`` has no meaning for a write or for an access that ends with an error.
 
+Drop summary
+~~~~~~~~~~~~
+
+Release 1.4 adds ``STATUS.DROP_SEEN``, a sticky bit that tells software polling a slice whether a cell
+or branch has been dropped since the bit was last cleared. The bit is set in each cycle in which any
+of the seven drop counters steps (``DROP_FRAMING``, ``DROP_CRC``, ``DROP_RESERVED``, ``DROP_PARITY``,
+``DROP_NO_BRANCH``, ``DROP_SAME_LINK`` and ``DROP_LINK_DISABLED``). It is cleared by a core reset and
+by a write to ``STATUS`` with bit 17 at 1. A write with bit 17 at 0 leaves it as it was. A counter
+step in the cycle in which the core carries out a clearing write leaves the bit set, so no drop is
+missed.
+
+A write to ``STATUS`` ends without ``apb_pslverr`` and changes no other bit. ``FREE_COUNT`` and
+``QUEUES_EMPTY`` stay read-only status, and the values written to them are ignored. Up to release 1.3
+``STATUS`` is read-only, bit 17 reads 0, and a write to ``STATUS`` ends with ``apb_pslverr`` = 1 and has
+no effect. Software that never writes ``STATUS`` sees no change. Software that wrote ``STATUS`` and
+relied on the error response must be changed.
+
+Software that polls a slice reads ``STATUS``. When ``DROP_SEEN`` is 1 it reads the drop counters it
+needs and then writes 0x00020000 to ``STATUS`` to clear the bit. A drop in the cycle of the clearing
+write leaves the bit set for the next poll, and a drop that lands between the read and the clear is
+still counted in its counter, so such a read and clear sequence never loses a drop. A ``STATUS`` read
+takes the usual handshake latency, so the bit is a sticky summary of drops and does not mark the cycle
+of any one of them.
+
 Resets
 ------
 
@@ -573,9 +598,9 @@ four cycles. Its minimum length is in the integration notes.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset empties the queues, fills the free map, clears every counter, sets every link's credits
-to 0 and sets ``CTRL`` to 0, ``LINK_EN`` to 0xFF and ``TBL_INDEX`` to 0. The table keeps its
-contents. ``ingN_ready`` is low during the reset and stays low until software sets
+A core reset empties the queues, fills the free map, clears every counter and ``STATUS.DROP_SEEN``,
+sets every link's credits to 0 and sets ``CTRL`` to 0, ``LINK_EN`` to 0xFF and ``TBL_INDEX`` to 0. The
+table keeps its contents. ``ingN_ready`` is low during the reset and stays low until software sets
 ``CTRL.INGRESS_EN``, and a cell in progress at an ingress port is lost without being counted. A copy
 in flight on an egress bus is cut, and ``egrN_valid`` is low from the cycle after the reset begins
 until its end. ``crd_return`` is ignored while ``rst_n`` is low (see Credits).
@@ -657,6 +682,12 @@ Requests that meet
        progress waits and is completed after the next enable.
    * - a counter read and an increment of that counter
      - The read returns the value before or after the increment, and the order is free.
+   * - a ``STATUS`` read and a drop counter step
+     - The read returns ``DROP_SEEN`` as it was before or after the step, and the order is free.
+   * - a drop counter step and a ``STATUS`` write that clears ``DROP_SEEN``
+     - A step in the cycle in which the core carries out the write leaves the bit set, as does any
+       later step. After a step in an earlier cycle the write clears the bit, and the drop stays in
+       its counter.
    * - an APB access and a core reset
      - As in Core reset alone above.
    * - an APB access and an APB reset

@@ -864,3 +864,52 @@ contents.
 
 The standby target is judged at both corners for the two configurations of release 1.3. Releases 1.0 to
 1.2 keep their ``TT`` verdict, with the ratio at ``SS_aged`` reported.
+
+Drop summary
+------------
+
+Release 1.4 adds one status bit, ``STATUS.DROP_SEEN``, so that software polling a slice learns from one
+register read whether a cell or branch has been dropped since it last cleared the bit. The register
+view and its use by software are given in the interface document (Drop summary).
+
+The bit is one flip-flop in ``mre_registers``, clocked by the registers' gated clock. It is set by the
+step of any of the seven drop counters and cleared by ``core_rst`` and by a ``STATUS`` write with bit 17
+at 1, in the cycle in which the register block carries out the write. The set takes priority over the
+clear. The register block now acknowledges a ``STATUS`` write without an error, and the write changes
+no other bit. The bit adds no port.
+
+In both grades the bit is added by ECO 2, which is made in metal only on the routed base of release 1.4
+and uses about 45 of the spare cells below.
+
+Spare cells
+-----------
+
+Release 1.4 builds both grades anew from one RTL, which is release 1.1's with the bank-input change of
+release 1.3 (Standby power at SS_aged). About 1,450 spare cells are placed over the core with the
+logic, and the threshold flavours are then swapped for standby power as in release 1.3. ECO 2 and
+later fixes can then be made on the routed block in metal only.
+
+The spares stand in groups of 14 LVT cells, 102 groups on the 900 MHz grade and 104 on the 1 GHz
+grade. Each group contains:
+
+* a scan flip-flop (SDFHx1),
+* two inverters (INVx2) and two buffers (BUFx4),
+* a NAND2, a NAND3, a NOR2 and a NOR3, each of x2 drive,
+* an AOI21 and an OAI21,
+* an XOR2 of x2 drive,
+* a tie-high and a tie-low cell.
+
+The gates have twice the usual drive because the nets of a metal fix run 10 to 30 um between groups.
+The groups are placed on a staggered grid of about 24 um by 20.8 um, in which alternate lines are
+offset by half a pitch. At least one group stands inside each placement region of the layout, which
+are the ingress column, the egress column and the channel of each bank pair. Over the register block,
+whose registers metal fixes change most, the grid is 10 um by 8.7 um. No row site lies more than about
+15 um from a group.
+
+In the register block, the request, state and event registers (``address``, ``write``,
+``write_data``, ``state``, ``reject``, ``event_first`` and ``event_second``) are SDFHx3 and stay LVT in
+the swap stage, so that a fix can read their outputs and keep their transitions within limits.
+
+The name of every spare cell begins with ``spare_``. Every input of a group, the flip-flop's clock
+included, is tied low by the group's tie-low cell, so an unused spare never switches and is in no scan
+chain. The swap stage leaves the spares LVT. A spare cell that an ECO uses keeps its name.

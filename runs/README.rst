@@ -539,6 +539,146 @@ and macros in um2.
      - -
      - -
      - 012
+   * - sp-r1
+     - release 1.4 900 MHz base: new layout with 102 spare groups, then the swap stage; sign-off passed all but the record
+     - +64.8
+     - 0
+     - +38.1 / +12.9
+     - -
+     - -
+     - 21,940
+     - 54,378
+     - 013
+   * - sp1g-r1
+     - the 1 GHz base the same way with 104 groups
+     - +37.0
+     - 0
+     - +40.8 / +12.9
+     - -
+     - -
+     - 22,235
+     - 54,405
+     - 013
+   * - eco2-r1
+     - ECO 2 in metal only on sp-r1: 48 spares rewired, 94 nets routed
+     - +59.4
+     - 0
+     - +36.4 / +6.9
+     - -
+     - -
+     - 21,940
+     - 54,378
+     - 013
+   * - eco2-1g-r1
+     - ECO 2 in metal only on sp1g-r1: 46 spares rewired, 91 nets routed
+     - +32.0
+     - 0
+     - +40.8 / +10.0
+     - -
+     - -
+     - 22,235
+     - 54,405
+     - 013
+   * - signoff-r27
+     - whole sign-off of 1.0 in the clean make signoff of 1.4 (r27, all nine layouts rebuilt; stopped before the sign-offs of 1.2 and 1.3), PASS
+     - +112.1
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,740
+     - 53,537
+     - 013
+   * - signoff-eco1-r27
+     - whole sign-off of 1.1 in the same run, PASS
+     - +114.3
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,747
+     - 53,600
+     - 013
+   * - signoff-sp
+     - whole sign-off of mre_slice_sp (sp-r1 rebuilt) in the same run, PASS
+     - +64.8
+     - 0
+     - +38.1 / +12.9
+     - -
+     - -
+     - 21,940
+     - 54,378
+     - 013
+   * - signoff-1g-sp
+     - whole sign-off of mre_slice_1g_sp (sp1g-r1 rebuilt) in the same run, PASS
+     - +37.0
+     - 0
+     - +40.8 / +12.9
+     - -
+     - -
+     - 22,235
+     - 54,405
+     - 013
+   * - signoff-eco2
+     - whole sign-off of mre_slice_eco2 (eco2-r1 rebuilt) in the same run, PASS
+     - +59.4
+     - 0
+     - +36.4 / +6.9
+     - -
+     - -
+     - 21,940
+     - 54,378
+     - 013
+   * - signoff-1g-eco2
+     - whole sign-off of mre_slice_1g_eco2 (eco2-1g-r1 rebuilt) in the same run, PASS
+     - +32.0
+     - 0
+     - +40.8 / +10.0
+     - -
+     - -
+     - 22,235
+     - 54,405
+     - 013
+   * - release-sp
+     - release sign-off of mre_slice_sp, PASS
+     - +64.8
+     - 0
+     - +38.1 / +12.9
+     - -
+     - -
+     - 21,940
+     - 54,378
+     - 013
+   * - release-1g-sp
+     - release sign-off of mre_slice_1g_sp, PASS
+     - +37.0
+     - 0
+     - +40.8 / +12.9
+     - -
+     - -
+     - 22,235
+     - 54,405
+     - 013
+   * - release-eco2
+     - release sign-off of mre_slice_eco2, PASS
+     - +59.4
+     - 0
+     - +36.4 / +6.9
+     - -
+     - -
+     - 21,940
+     - 54,378
+     - 013
+   * - release-1g-eco2
+     - release sign-off of mre_slice_1g_eco2, PASS
+     - +32.0
+     - 0
+     - +40.8 / +10.0
+     - -
+     - -
+     - 22,235
+     - 54,405
+     - 013
 
 An overflow "over reserve" counts tracks beyond the capacity that the router's layer adjustments leave,
 with real tracks still free on every such edge.

@@ -41,6 +41,27 @@ mre_slice_1g,setup_slack_ns,0.040287
 mre_slice_1g,synth_cells,34446
 mre_slice_1g,timed_endpoints,32866
 mre_slice_1g,wire_length_um,723997
+mre_slice_1g_eco2,bench_cycles,15764
+mre_slice_1g_eco2,bench_egress_gbps,512
+mre_slice_1g_eco2,bench_idle_end_ns,21849.5
+mre_slice_1g_eco2,bench_idle_start_ns,9849.5
+mre_slice_1g_eco2,bench_ingress_gbps,512
+mre_slice_1g_eco2,bench_lone_cell_latency_cycles,16
+mre_slice_1g_eco2,bench_workload_end_ns,13123.5
+mre_slice_1g_eco2,bench_workload_start_ns,9124.3
+mre_slice_1g_eco2,cell_area_um2,7628.81
+mre_slice_1g_eco2,core_area_um2,42719.4
+mre_slice_1g_eco2,die_area_um2,43635.4
+mre_slice_1g_eco2,excepted_endpoints,328
+mre_slice_1g_eco2,exceptions,10
+mre_slice_1g_eco2,hold_slack_ns,0.01003
+mre_slice_1g_eco2,max_delays_ns,11
+mre_slice_1g_eco2,period_ns,1
+mre_slice_1g_eco2,power_mw,95.8255
+mre_slice_1g_eco2,setup_slack_ns,0.03199
+mre_slice_1g_eco2,synth_cells,34525
+mre_slice_1g_eco2,timed_endpoints,32870
+mre_slice_1g_eco2,wire_length_um,721232
 mre_slice_1g_lp,bench_cycles,15764
 mre_slice_1g_lp,bench_egress_gbps,512
 mre_slice_1g_lp,bench_idle_end_ns,21705.5
@@ -62,6 +83,27 @@ mre_slice_1g_lp,setup_slack_ns,0.046273
 mre_slice_1g_lp,synth_cells,34520
 mre_slice_1g_lp,timed_endpoints,32866
 mre_slice_1g_lp,wire_length_um,709708
+mre_slice_1g_sp,bench_cycles,15764
+mre_slice_1g_sp,bench_egress_gbps,512
+mre_slice_1g_sp,bench_idle_end_ns,21705.5
+mre_slice_1g_sp,bench_idle_start_ns,9705.5
+mre_slice_1g_sp,bench_ingress_gbps,512
+mre_slice_1g_sp,bench_lone_cell_latency_cycles,16
+mre_slice_1g_sp,bench_workload_end_ns,13123.5
+mre_slice_1g_sp,bench_workload_start_ns,9124.3
+mre_slice_1g_sp,cell_area_um2,7628.81
+mre_slice_1g_sp,core_area_um2,42719.4
+mre_slice_1g_sp,die_area_um2,43635.4
+mre_slice_1g_sp,excepted_endpoints,328
+mre_slice_1g_sp,exceptions,10
+mre_slice_1g_sp,hold_slack_ns,0.012869
+mre_slice_1g_sp,max_delays_ns,11
+mre_slice_1g_sp,period_ns,1
+mre_slice_1g_sp,power_mw,95.8227
+mre_slice_1g_sp,setup_slack_ns,0.036961
+mre_slice_1g_sp,synth_cells,34520
+mre_slice_1g_sp,timed_endpoints,32866
+mre_slice_1g_sp,wire_length_um,720592
 mre_slice_eco1,bench_cycles,14990
 mre_slice_eco1,bench_egress_gbps,460.8
 mre_slice_eco1,bench_idle_end_ns,23081.6
@@ -83,6 +125,27 @@ mre_slice_eco1,setup_slack_ns,0.114293
 mre_slice_eco1,synth_cells,34419
 mre_slice_eco1,timed_endpoints,32866
 mre_slice_eco1,wire_length_um,692247
+mre_slice_eco2,bench_cycles,14990
+mre_slice_eco2,bench_egress_gbps,460.8
+mre_slice_eco2,bench_idle_end_ns,23208.2
+mre_slice_eco2,bench_idle_start_ns,9876.2
+mre_slice_eco2,bench_ingress_gbps,460.8
+mre_slice_eco2,bench_lone_cell_latency_cycles,16
+mre_slice_eco2,bench_workload_end_ns,13909.2
+mre_slice_eco2,bench_workload_start_ns,9465.2
+mre_slice_eco2,cell_area_um2,7333.01
+mre_slice_eco2,core_area_um2,42719.4
+mre_slice_eco2,die_area_um2,43635.4
+mre_slice_eco2,excepted_endpoints,328
+mre_slice_eco2,exceptions,10
+mre_slice_eco2,hold_slack_ns,0.006905
+mre_slice_eco2,max_delays_ns,11.111
+mre_slice_eco2,period_ns,1.111
+mre_slice_eco2,power_mw,86.7938
+mre_slice_eco2,setup_slack_ns,0.059406
+mre_slice_eco2,synth_cells,34296
+mre_slice_eco2,timed_endpoints,32870
+mre_slice_eco2,wire_length_um,697181
 mre_slice_lp,bench_cycles,14990
 mre_slice_lp,bench_egress_gbps,460.8
 mre_slice_lp,bench_idle_end_ns,23081.6
@@ -104,3 +167,24 @@ mre_slice_lp,setup_slack_ns,0.067454
 mre_slice_lp,synth_cells,34419
 mre_slice_lp,timed_endpoints,32866
 mre_slice_lp,wire_length_um,692247
+mre_slice_sp,bench_cycles,14990
+mre_slice_sp,bench_egress_gbps,460.8
+mre_slice_sp,bench_idle_end_ns,23081.6
+mre_slice_sp,bench_idle_start_ns,9749.6
+mre_slice_sp,bench_ingress_gbps,460.8
+mre_slice_sp,bench_lone_cell_latency_cycles,16
+mre_slice_sp,bench_workload_end_ns,13909.2
+mre_slice_sp,bench_workload_start_ns,9465.2
+mre_slice_sp,cell_area_um2,7333.01
+mre_slice_sp,core_area_um2,42719.4
+mre_slice_sp,die_area_um2,43635.4
+mre_slice_sp,excepted_endpoints,328
+mre_slice_sp,exceptions,10
+mre_slice_sp,hold_slack_ns,0.012942
+mre_slice_sp,max_delays_ns,11.111
+mre_slice_sp,period_ns,1.111
+mre_slice_sp,power_mw,86.7912
+mre_slice_sp,setup_slack_ns,0.064793
+mre_slice_sp,synth_cells,34371
+mre_slice_sp,timed_endpoints,32866
+mre_slice_sp,wire_length_um,696374
