@@ -14,8 +14,8 @@ start=${4:-zero}
 case_dir=tests/cases/mutant25
 
 case $start in
-  zero) job=proof.sby; task=""; work=proof ;;
-  shared|reset_first|separate) job=any_start.sby; task=$start; work=any_start_$start ;;
+  zero) job=proof.sby; task="" ;;
+  shared|reset_first|separate) job=any_start.sby; task=$start ;;
   *) echo "unknown start: $start" >&2; exit 2 ;;
 esac
 
@@ -54,7 +54,10 @@ if [ $status -eq 0 ] && grep -q 'DONE (PASS' "$run_dir/sby.log"; then
   echo "proved: the mutated register block never parts from the original"
   echo PASS
 elif grep -q 'DONE (FAIL' "$run_dir/sby.log"; then
-  trace=$run_dir/$work/engine_0/trace.vcd
+  # the engine that answered first wrote the trace
+  trace=$(grep -oE "counterexample trace: \S+" "$run_dir/sby.log" | head -1 | sed "s/^counterexample trace: //")
+  [ -n "$trace" ] || fail "a difference without a trace"
+  trace=$run_dir/$trace
   echo "difference found: counterexample in $trace"
 
   # where the copies part, and the states that lead there
