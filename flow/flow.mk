@@ -20,7 +20,7 @@ ORFS_MAKE = cd $(ORFS_WORK) && $(MAKE) -f $(FLOW_HOME)/Makefile \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 ROUTER_RUN = $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit
 
-.PHONY: flow_router floorplan place groute picture check_floorplan check_floorplan_bad flow_clean
+.PHONY: flow_router floorplan place groute picture check_floorplan check_floorplan_bad check_floorplan_include_bad flow_clean
 
 flow_router:
 	@test -n "$(OPENROAD_EXE)" || { echo "OPENROAD_EXE names no router; include the tools settings"; exit 1; }
@@ -47,8 +47,9 @@ groute: place
 
 CHECK_FLOORPLAN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(ROUTER_RUN) $(FLOW_PROJECT)/scripts/check_floorplan.tcl
 
+# the placed layout against its own flow configuration (a grade's or a base's includes the 900 MHz one)
 check_floorplan: flow_router
-	CHECK_DEF=$(FLOW_BUILD)/mre_slice_place.def CHECK_CONFIG=$(FLOW_PROJECT)/flow/config.mk $(CHECK_FLOORPLAN) \
+	CHECK_DEF=$(FLOW_BUILD)/mre_slice_place.def CHECK_CONFIG=$(FLOW_CONFIG) $(CHECK_FLOORPLAN) \
 	  > $(FLOW_BUILD)/check_floorplan.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|failed' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 # the check must fail on a layout with known faults, and name each of them
@@ -60,6 +61,16 @@ check_floorplan_bad: flow_router
 	while read -r line; do grep -q "^$$line" $(FLOW_BUILD)/check_floorplan_bad.log || { echo "not reported: $$line"; exit 1; }; done \
 	  < $(FLOOR_CASE)/expected.txt
 	@echo "check_floorplan fails on $(FLOOR_CASE) as expected"
+
+# the settings come through an include: the included file sets the top routing layer to M9, which the
+# check must read and fail on the placed layout
+FLOOR_INCLUDE_CASE = $(FLOW_PROJECT)/tests/cases/floorplan_include_bad
+check_floorplan_include_bad: flow_router
+	CHECK_DEF=$(FLOW_BUILD)/mre_slice_place.def CHECK_CONFIG=$(FLOOR_INCLUDE_CASE)/flow.mk $(CHECK_FLOORPLAN) \
+	  > $(FLOW_BUILD)/check_floorplan_include_bad.log 2>&1; test $$? -eq 1
+	while read -r line; do grep -q "^$$line" $(FLOW_BUILD)/check_floorplan_include_bad.log || { echo "not reported: $$line"; exit 1; }; done \
+	  < $(FLOOR_INCLUDE_CASE)/expected.txt
+	@echo "check_floorplan fails on $(FLOOR_INCLUDE_CASE) as expected"
 
 picture:
 	FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \

@@ -52,7 +52,7 @@ grade1g_constraints_check_bad:
 	@echo "the constraints check fails on a stale copy as expected"
 
 # the stages and reports of the 900 MHz grade, run for this grade as grade1g_synth, grade1g_final and so on
-GRADE1G_STAGES = synth floorplan place groute cts route_global route final views picture check_flow equiv-place \
+GRADE1G_STAGES = synth floorplan place groute cts route_global route final views picture check_flow check_floorplan equiv-place \
   placed_paths worst_paths own_checks $(OWN_CHECKS)
 GRADE1G_TARGETS = $(addprefix grade1g_,$(GRADE1G_STAGES))
 

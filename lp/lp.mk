@@ -71,7 +71,7 @@ $(LP1G_SOURCES): $(ECO1_SOURCES) $(LP1G_PATCHES)
 	done
 	touch $@
 
-LP1G_STAGES = synth floorplan place groute cts route_global route final check_flow equiv-place placed_paths
+LP1G_STAGES = synth floorplan place groute cts route_global route final check_flow check_floorplan equiv-place placed_paths
 LP1G_TARGETS = $(addprefix lp1g_,$(LP1G_STAGES))
 
 .PHONY: $(LP1G_TARGETS)

@@ -37,15 +37,22 @@ set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
 
-# settings of the flow
+# settings of the flow, as make reads the layout's own configuration with the files that it includes
 set settings [dict create]
-set config [open $::env(CHECK_CONFIG)]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+set reader [file join [file dirname [file normalize [info script]]] flow_settings.mk]
+if {[catch {exec make --no-print-directory -s -f $reader CONFIG=[file normalize $::env(CHECK_CONFIG)] settings} lines]} {
+  verdict settings 0 "make could not read the flow configuration $::env(CHECK_CONFIG): [lindex [split $lines \n] 0]"
+  set lines ""
+}
+foreach line [split $lines \n] {
+  if {[regexp {^(\w+)=(.*?)\s*$} $line -> name value]} {
+    if {$value ne ""} {
+      dict set settings $name $value
+    }
+  } elseif {[string trim $line] ne ""} {
+    verdict settings 0 "unread line from the flow configuration: $line"
   }
 }
-close $config
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
     verdict routing_layers 0 "$name is not set in the flow configuration"

@@ -19,7 +19,7 @@ SP1G_VARS = SYNTH_DIR=$(LP1G_DIR)/synth RTL_FILES="$(LP1G_RTL_FILES)" SYNTH_SDC=
   OWN_FINAL=$(SP1G_FLOW)/$(TOP)_final OWN_BUILD=$(SP1G_DIR)/layout_own OWN_SDC=$(GRADE1G_SDC) \
   OWN_RTL=$(LP1G_DIR)/rtl OWN_TB=$(GRADE1G_DIR)/tb
 
-SP_STAGES = synth floorplan place groute cts route_global route final check_flow equiv-place placed_paths worst_paths
+SP_STAGES = synth floorplan place groute cts route_global route final check_flow check_floorplan equiv-place placed_paths worst_paths
 SP_TARGETS = $(addprefix sp_,$(SP_STAGES)) $(addprefix sp1g_,$(SP_STAGES))
 
 .PHONY: $(SP_TARGETS)
