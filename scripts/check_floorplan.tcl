@@ -376,12 +376,19 @@ proc next_scan_input {net} {
   return NULL
 }
 
-# the net that a port finally sees, through buffers and inverters, for the chain ends
+# the net that a port finally sees, through buffers and inverters, for the chain ends. Slew repair can
+# put a long run of buffers between the last flop and its port (8 on chain 15 of the 1 GHz layout of
+# release 1.3), so the walk goes up to 64 deep, each net once.
 proc reaches_port {net port} {
   set pending [list $net]
-  for {set step 0} {$step < 8 && [llength $pending] > 0} {incr step} {
+  set seen [dict create]
+  for {set step 0} {$step < 64 && [llength $pending] > 0} {incr step} {
     set further {}
     foreach net $pending {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
       foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $port} {
           return 1
