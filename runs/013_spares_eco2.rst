@@ -426,8 +426,14 @@ Weaknesses and what went unchecked
   15 um asked; the spare report's limit is 15.5 um. The hook samples every fourth row every 2 um.
 - The ECO leaves the 900 MHz layout's hold at FF at +6.9 ps (base +12.9 ps), on the chain hop into the new
   flip-flop's SI (+9.0 ps on the own extraction), and the 1 GHz layout's setup at +32.0 ps (base +37.0 ps).
-- The floorplan check fails its scan-chain rule on chain 15 of the 1 GHz placed layouts, release 1.3's
-  grade layout too; it was not traced, and CI runs that check on the 900 MHz layout only.
+- The floorplan check failed its scan-chain rule on chain 15 of release 1.3's 1 GHz placed layout
+  (``471 flops on clk, does not reach scan_out[15]``); this stood here untraced at first. Traced in r28's
+  rebuild of that layout: slew repair put 8 buffers (``load_slew95162`` to ``load_slew95169``) between
+  ``g_ingress[1].ingress.beat_data[177]``, the chain's last flip-flop, and ``scan_out[15]``, and the check
+  followed at most 8 nets. It now follows up to 64 and reads each layout's own flow configuration through
+  make; on r28's placed layouts of release 1.0, the 1.2 grade, release 1.3's grade layout and both bases it
+  passes 68 of 68 rules, and both bad cases (``floorplan_bad``, and ``floorplan_include_bad``, whose top
+  routing layer comes from an included file) fail. CI runs it on the 900 MHz layout only.
 - DRC is judged on the windows that the sign-off command samples (94 of 468); it is not shown that one
   covers the used spares. The macros' figures are estimates, as before.
 - No bench run looks at the spares: a free spare's outputs drive nothing, and the X check passes over the
