@@ -308,7 +308,8 @@ Sign-off (run r27)
 ------------------
 
 ``make signoff`` ran from a clean checkout of 66ede92, releases 1.0 to 1.3 at 8 threads beside release 1.4
-at 7, and rebuilt every DEF as its run had made it:
+at 7, and rebuilt every DEF as its run had made it. That commit is not in this history: the release's files
+were committed again, and r28 below repeats the run on ad8e217 with the same DEFs as its result.
 
 .. list-table:: DEFs of r27 (first 12 hex digits of the SHA-1)
    :header-rows: 1
@@ -407,6 +408,44 @@ release-1g-eco2::
    frozen placement: 0 changes
    frozen layer/M6: 0 changes
    lock files: 0 of 29 locked files are missing or changed
+
+Sign-off again (run r28)
+------------------------
+
+``make signoff`` ran again from a clean checkout of ad8e217 beside the locked files, with an empty ``HOME``
+and a bare environment, from 11:25. It rebuilt all nine layouts with their views in 51 min, releases 1.0
+to 1.3 at 8 threads beside release 1.4 at 7, and each of the twelve DEFs in the table above came out with
+the same SHA-1 as in r27. Its sign-offs with ``--record`` then ended in ``SIGNOFF PASS`` for ``mre_slice``
+(signoff-r28, 28 passed), ``mre_slice_sp`` (signoff-sp-r28, 29 passed) and ``mre_slice_1g_sp``
+(signoff-1g-sp-r28, 29 passed), with ``runs/signoff.csv`` unchanged, and the own checks of release 1.0
+passed 6 of 6. These sign-offs took 30 to 36 min each, with the other side and, for part of the time, a CI
+run beside them, and the own checks of release 1.0 took 24 min; one after the other on each side, the rest
+would have ended after the session. The run was stopped at 2 h 10 min, during the sign-offs of
+``mre_slice_eco1`` and ``mre_slice_eco2``, which r27 had signed off from the same DEFs.
+
+The three configurations that r27 had left out were then signed off in the same checkout with the command
+that ``make signoff`` runs, ``signoff run signoff/<name>.toml --out build/signoff/<name> --record``, side by
+side at 5 threads each. All three ended in ``SIGNOFF PASS`` with 29 passed and ``runs/signoff.csv``
+unchanged: ``mre_slice_1g`` (signoff-1g-r28, 47 min), ``mre_slice_lp`` (signoff-lp-r28, 49 min) and
+``mre_slice_1g_lp`` (signoff-1g-lp-r28, 51 min), at +40.3, +67.5 and +46.3 ps of setup and +13.8, +13.2
+and +13.4 ps of hold at FF, as at release 1.3. Their own checks ran in the same checkout with the make
+targets that ``make signoff`` runs, at 2 threads beside the sign-offs: ``make grade1g_own_checks`` 6 of 6
+passed (29 min), ``make lp_own_checks`` 6 of 6 and ``make lp1g_own_checks`` 6 of 6 (28 min).
+The standby check's bad case, ``make lp_standby_bad``, needs release 1.1's activity from ``make
+eco1_own_checks``, which the stopped run had not reached: those own checks ran alone at 8 threads, 6 of 6
+passed (20 min), and the bad case then failed on release 1.1's layout as it must (7 min).
+
+Across r27 and r28, every configuration of releases 1.0 to 1.4 is signed off from a clean checkout in this
+release: ``mre_slice`` (r27, r28), ``mre_slice_eco1`` (r27), ``mre_slice_1g``, ``mre_slice_lp`` and
+``mre_slice_1g_lp`` (r28, by hand), ``mre_slice_sp`` and ``mre_slice_1g_sp`` (r27, r28), ``mre_slice_eco2``
+and ``mre_slice_1g_eco2`` (r27). No single run of ``make signoff`` as committed has been timed to its end
+in this release. From r28's times (layouts 51 min, a sign-off 30 to 36 min and a layout's own checks about
+25 min while the other side runs), its older side of five configurations would take about five and a half
+hours.
+
+In every draw of r28 control mutant 95 survives, as before. signoff-sp-r28, signoff-1g-sp-r28 and
+signoff-1g-lp-r28, whose RTL carries the bank-input patch, set mutant 13 aside by the rule on a RAM's idle
+pins, as signoff-sp and signoff-1g-sp did in r27.
 
 Weaknesses and what went unchecked
 ----------------------------------

@@ -679,6 +679,66 @@ and macros in um2.
      - 22,235
      - 54,405
      - 013
+   * - signoff-r28
+     - whole sign-off of 1.0 in the clean make signoff r28 (all nine layouts rebuilt; stopped at 2 h 10 min during the sign-offs of 1.1 and ECO 2), PASS
+     - +112.1
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,740
+     - 53,537
+     - 013
+   * - signoff-sp-r28
+     - whole sign-off of mre_slice_sp in the same run, PASS
+     - +64.8
+     - 0
+     - +38.1 / +12.9
+     - -
+     - -
+     - 21,940
+     - 54,378
+     - 013
+   * - signoff-1g-sp-r28
+     - whole sign-off of mre_slice_1g_sp in the same run, PASS
+     - +37.0
+     - 0
+     - +40.8 / +12.9
+     - -
+     - -
+     - 22,235
+     - 54,405
+     - 013
+   * - signoff-1g-r28
+     - whole sign-off of the 1.2 grade in r28's checkout after the run was stopped, by hand with make signoff's command, PASS
+     - +40.3
+     - 0
+     - +33.8 / +13.8
+     - -
+     - -
+     - 22,075
+     - 52,638
+     - 013
+   * - signoff-lp-r28
+     - whole sign-off of mre_slice_lp, by hand as signoff-1g-r28, PASS
+     - +67.5
+     - 0
+     - +36.5 / +13.2
+     - -
+     - -
+     - 21,747
+     - 53,600
+     - 013
+   * - signoff-1g-lp-r28
+     - whole sign-off of mre_slice_1g_lp, by hand as signoff-1g-r28, PASS
+     - +46.3
+     - 0
+     - +39.9 / +13.4
+     - -
+     - -
+     - 22,096
+     - 53,057
+     - 013
 
 An overflow "over reserve" counts tracks beyond the capacity that the router's layer adjustments leave,
 with real tracks still free on every such edge.
