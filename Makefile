@@ -24,7 +24,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/mre_slice.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: help ci ci-function ci-early signoff clean
+.PHONY: help ci ci-function ci-early signoff clean job_pool_bad
 
 help:
 	@echo "make ci        the checks that run on every landing"
@@ -52,7 +52,8 @@ help:
 	@echo "               own checks (the spare report among them), views and abstract comparisons of all four"
 	@echo "make sp_pictures, eco2_pictures"
 	@echo "               the bases with their spare groups, and the ECO layouts with the spares they use"
-	@echo "make signoff   every stage of releases 1.0 to 1.4 and the whole sign-off of all nine configurations"
+	@echo "make signoff   every stage of releases 1.0 to 1.4, then the whole sign-off and the own checks of all nine"
+	@echo "               configurations as a pool of jobs side by side (make signoff_pool once the layouts stand)"
 	@echo "make model     the Murphi models (not in CI)"
 
 # function: lock, design description, bench, coverage and mutants on the RTL
@@ -64,18 +65,31 @@ ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/mre_slice_place.def --out build/signoff/ci_early
 
 CI_STEPS = ci-function ci-eco1-function ci-grade1g-function ci-lp-function ci-sp-function ci-eco2-function eco2_bench eco2_bench_bad \
-  own_bank_idle own_bank_idle_bad own_bank_idle_mutant13 grade1g_constraints_check grade1g_constraints_check_bad mutant25_proof mutant25_proof_bad mutant25_any_start mutant25_any_start_bad kit_check kit_check_bad own_gating_idle own_gating_idle_bad synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad check_floorplan_include_bad
+  own_bank_idle own_bank_idle_bad own_bank_idle_mutant13 grade1g_constraints_check grade1g_constraints_check_bad mutant25_proof mutant25_proof_bad mutant25_any_start mutant25_any_start_bad kit_check kit_check_bad own_gating_idle own_gating_idle_bad synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad check_floorplan_include_bad job_pool_bad
 
-# every step runs, and the closing line counts them
+# every step runs, and the closing line counts them and names each failed step
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; misses=; \
 	for step in $(CI_STEPS); do \
-	  echo "== ci step $$step"; \
+	  echo "== ci step $$step $$(date +%H:%M:%S)"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: pass"; \
-	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
+	  else failed=$$((failed + 1)); misses="$$misses$${misses:+, }$$step"; echo "ci step $$step: FAIL"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed$${misses:+: $$misses}"; \
 	test $$failed -eq 0
+
+# the pool of make signoff on a list whose jobs fail in each way it must catch: a failed sign-off, failed
+# own checks and a job that exits 0 without its verdict line, beside jobs that pass, one of which waits for
+# a failed job and must still run; the run must exit 1 and its closing line count them and name the three
+job_pool_bad:
+	@rm -rf build/job_pool_bad; mkdir -p build/job_pool_bad
+	@if $(PYTHON) scripts/job_pool.py tests/cases/job_pool_bad/jobs.tsv --threads 4 --memory 4 \
+	  --logs build/job_pool_bad/jobs --table build/job_pool_bad/table.tsv > build/job_pool_bad/pool.log 2>&1; \
+	then cat build/job_pool_bad/pool.log; echo "job_pool_bad: the pool passed a bad list"; exit 1; fi
+	@cat build/job_pool_bad/pool.log
+	@grep -qxF "$$(cat tests/cases/job_pool_bad/expected.txt)" build/job_pool_bad/pool.log \
+	  || { echo "job_pool_bad: closing line is not: $$(cat tests/cases/job_pool_bad/expected.txt)"; exit 1; }
+	@echo "job_pool_bad: the pool fails on its bad list as expected"
 
 clean:
 	rm -rf build/*

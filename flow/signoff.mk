@@ -5,9 +5,10 @@ SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
 
 # every release's stages in order, since each reads the last one's files: release 1.0, ECO 1 on its
 # routed database, the 1 GHz grade, whose frozen check and abstract compare against 1.0, and the two
-# configurations of release 1.3. They run at 8 threads, as their recorded runs did.
+# configurations of release 1.3. They run at 8 threads, as their recorded runs did. The abstract
+# comparisons run in the pool.
 SIGNOFF_STAGES = synth groute final views eco1_synth eco1 eco1_views grade1g_synth grade1g_final grade1g_views \
-  grade1g_footprint lp lp_views lp_footprint lp1g_final lp1g lp1g_views lp1g_footprint
+  lp lp_views lp1g_final lp1g lp1g_views
 
 # release 1.4: both bases with their swap stages, and ECO 2 on each, at 7 threads beside them
 SIGNOFF_STAGES_14 = sp_synth sp_final sp sp_views sp1g_final sp1g sp1g_views eco2_synth eco2_1g_synth eco2 eco2_views \
@@ -17,60 +18,91 @@ SIGNOFF_THREADS_14 = 7
 SIGNOFF_FRESH = $(KIT_DIR) $(SYNTH_DIR) $(FLOW_BUILD) $(VIEWS_DIR) $(BUILD)/eco1 $(BUILD)/1g $(BUILD)/lp $(BUILD)/1g_lp \
   $(BUILD)/sp $(BUILD)/1g_sp $(BUILD)/eco2 $(BUILD)/1g_eco2
 
-.PHONY: signoff signoff_releases signoff_14
+.PHONY: signoff signoff_releases signoff_14 signoff_pool
 
-# the sources, the kit and the shared synthesis come first; then the releases up to 1.3 and release 1.4
-# go side by side as two serial makes (a shared job server would let the stock flow's steps race), each signing off its own configurations once its layouts stand, and the project's own
-# checks run whatever the sign-off command says, so that one run shows every miss. The abstracts of
-# release 1.4 are compared with the released slot's once both sides are done.
+# The pool of checks that follows the layouts: the nine sign-offs and the nine sets of own checks, the
+# standby bad case on release 1.1's layout and the abstract comparisons, side by side at pinned
+# thread counts whose sum stays within the machine's cores, longest first, within memory. A job's
+# memory is the peak of its process group's summed resident memory as measured once (run records), and
+# its minutes are its measured run time, which only set the order.
+SIGNOFF_POOL_THREADS ?= 15
+SIGNOFF_POOL_MEMORY ?= 40
+SIGNOFF_JOB_THREADS ?= 5
+SIGNOFF_JOB_MEMORY ?= 10
+OWN_JOB_THREADS ?= 2
+OWN_JOB_MEMORY ?= 4
+SIGNOFF_POOL_DIR = $(BUILD)/signoff
+SIGNOFF_FOOTPRINTS = grade1g_footprint lp_footprint lp1g_footprint sp_footprint sp1g_footprint eco2_footprint \
+  eco2_1g_footprint
+SIGNOFF_JOBS = $(SIGNOFF_POOL_DIR)/jobs.tsv
+
+# name, configuration, threads, GiB, minutes, jobs to wait for, command
+pool_job = printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' >> $(SIGNOFF_JOBS);
+signoff_job = $(call pool_job,$(1)_signoff,$(1),$(SIGNOFF_JOB_THREADS),$(SIGNOFF_JOB_MEMORY),$(3),-,$(SIGNOFF) run $(2) \
+	-j $(SIGNOFF_JOB_THREADS) --out $(SIGNOFF_POOL_DIR)/$(1) --record)
+own_job = $(call pool_job,$(1)_own,$(1),$(OWN_JOB_THREADS),$(OWN_JOB_MEMORY),$(3),-,$(MAKE) --no-print-directory $(2) \
+	OWN_THREADS=$(OWN_JOB_THREADS) OWN_SIM_THREADS=$(OWN_JOB_THREADS))
+
+# minutes: the sign-offs and own checks of run r28
+signoff_pool:
+	mkdir -p $(SIGNOFF_POOL_DIR)
+	rm -f $(SIGNOFF_JOBS)
+	@$(call signoff_job,mre_slice,$(SIGNOFF_CONFIG),30) \
+	$(call signoff_job,mre_slice_eco1,$(ECO1_SIGNOFF_CONFIG),47) \
+	$(call signoff_job,mre_slice_1g,$(GRADE1G_SIGNOFF_CONFIG),47) \
+	$(call signoff_job,mre_slice_lp,signoff/mre_slice_lp.toml,49) \
+	$(call signoff_job,mre_slice_1g_lp,signoff/mre_slice_1g_lp.toml,51) \
+	$(call signoff_job,mre_slice_sp,signoff/mre_slice_sp.toml,36) \
+	$(call signoff_job,mre_slice_1g_sp,signoff/mre_slice_1g_sp.toml,34) \
+	$(call signoff_job,mre_slice_eco2,signoff/mre_slice_eco2.toml,47) \
+	$(call signoff_job,mre_slice_1g_eco2,signoff/mre_slice_1g_eco2.toml,47) \
+	$(call own_job,mre_slice,own_checks,25) \
+	$(call own_job,mre_slice_eco1,eco1_own_checks,25) \
+	$(call own_job,mre_slice_1g,grade1g_own_checks,25) \
+	$(call own_job,mre_slice_lp,lp_own_checks,25) \
+	$(call own_job,mre_slice_1g_lp,lp1g_own_checks,25) \
+	$(call own_job,mre_slice_sp,sp_own_checks,25) \
+	$(call own_job,mre_slice_1g_sp,sp1g_own_checks,25) \
+	$(call own_job,mre_slice_eco2,eco2_own_checks,25) \
+	$(call own_job,mre_slice_1g_eco2,eco2_1g_own_checks,25) \
+	$(call pool_job,lp_standby_bad,mre_slice_lp,1,2,3,mre_slice_eco1_own,$(MAKE) --no-print-directory lp_standby_bad) \
+	$(foreach stage,$(SIGNOFF_FOOTPRINTS),\
+	  $(call pool_job,$(stage),-,1,1,1,-,$(MAKE) --no-print-directory $(stage)))
+	$(PYTHON) scripts/job_pool.py $(SIGNOFF_JOBS) --threads $(SIGNOFF_POOL_THREADS) --memory $(SIGNOFF_POOL_MEMORY) \
+	  --logs $(SIGNOFF_POOL_DIR)/jobs --table $(SIGNOFF_POOL_DIR)/jobs_table.tsv
+
+# the sources, the kit and the shared synthesis come first; then the layouts of the releases up to 1.3
+# and those of release 1.4 side by side as two serial makes (a shared job server would let the stock
+# flow's steps race), each stage at the thread count that made its released layout; then the pool. The
+# pool runs whatever the layouts gave, so that one run shows every miss, and the run fails on any miss.
 signoff:
 	rm -rf $(SIGNOFF_FRESH)
+	@echo "== signoff start $$(date +%H:%M:%S)"
 	for stage in kit eco1_sources grade1g_sources lp1g_sources eco2_sources lp1g_synth $(LP_TABLE); do \
-	  echo "== signoff stage $$stage"; \
+	  echo "== signoff stage $$stage $$(date +%H:%M:%S)"; \
 	  $(MAKE) --no-print-directory $$stage || exit 1; \
 	done
 	mkdir -p $(BUILD)/signoff
-	status=0; \
+	@status=0; \
+	echo "== signoff layouts $$(date +%H:%M:%S)"; \
 	$(MAKE) --no-print-directory signoff_releases & releases=$$!; \
 	$(MAKE) --no-print-directory signoff_14 & release_14=$$!; \
-	wait $$releases || status=1; \
-	wait $$release_14 || status=1; \
-	for stage in sp_footprint sp1g_footprint eco2_footprint eco2_1g_footprint; do \
-	  $(MAKE) --no-print-directory $$stage || status=1; \
-	done; \
-	grep -h -E '^(== signoff|SIGNOFF)' $(BUILD)/signoff/releases.log $(BUILD)/signoff/release_14.log; \
+	wait $$releases || { status=1; echo "layouts of releases 1.0 to 1.3: FAIL (build/signoff/releases.log)"; }; \
+	wait $$release_14 || { status=1; echo "layouts of release 1.4: FAIL (build/signoff/release_14.log)"; }; \
+	grep -h -E '^== signoff' $(BUILD)/signoff/releases.log $(BUILD)/signoff/release_14.log; \
+	echo "== signoff pool $$(date +%H:%M:%S)"; \
+	$(MAKE) --no-print-directory signoff_pool || status=1; \
+	echo "== signoff end $$(date +%H:%M:%S)"; \
 	exit $$status
 
 signoff_releases:
-	@{ status=0; \
-	for stage in $(SIGNOFF_STAGES); do \
-	  echo "== signoff stage $$stage"; \
+	@{ for stage in $(SIGNOFF_STAGES); do \
+	  echo "== signoff stage $$stage $$(date +%H:%M:%S)"; \
 	  $(MAKE) --no-print-directory $$stage || exit 1; \
-	done; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
-	$(SIGNOFF) run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mre_slice_eco1 --record || status=1; \
-	$(MAKE) --no-print-directory eco1_own_checks || status=1; \
-	$(SIGNOFF) run $(GRADE1G_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mre_slice_1g --record || status=1; \
-	$(MAKE) --no-print-directory grade1g_own_checks || status=1; \
-	$(SIGNOFF) run signoff/mre_slice_lp.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mre_slice_lp --record || status=1; \
-	$(MAKE) --no-print-directory lp_own_checks || status=1; \
-	$(MAKE) --no-print-directory lp_standby_bad || status=1; \
-	$(SIGNOFF) run signoff/mre_slice_1g_lp.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mre_slice_1g_lp --record || status=1; \
-	$(MAKE) --no-print-directory lp1g_own_checks || status=1; \
-	exit $$status; } > $(BUILD)/signoff/releases.log 2>&1
+	done; } > $(BUILD)/signoff/releases.log 2>&1
 
 signoff_14:
-	@{ status=0; \
-	for stage in $(SIGNOFF_STAGES_14); do \
-	  echo "== signoff stage $$stage"; \
+	@{ for stage in $(SIGNOFF_STAGES_14); do \
+	  echo "== signoff stage $$stage $$(date +%H:%M:%S)"; \
 	  $(MAKE) --no-print-directory $$stage FLOW_THREADS=$(SIGNOFF_THREADS_14) || exit 1; \
-	done; \
-	for name in sp 1g_sp eco2 1g_eco2; do \
-	  $(SIGNOFF) run signoff/mre_slice_$$name.toml -j $(SIGNOFF_THREADS_14) --out $(BUILD)/signoff/mre_slice_$$name --record \
-	    || status=1; \
-	done; \
-	for check in sp_own_checks sp1g_own_checks eco2_own_checks eco2_1g_own_checks; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status; } > $(BUILD)/signoff/release_14.log 2>&1
+	done; } > $(BUILD)/signoff/release_14.log 2>&1
