@@ -86,13 +86,22 @@ eco2_1g: $(ECO2_1G_FLOW)/mre_slice_1g_eco2.def
 .PHONY: eco2_views eco2_1g_views eco2_footprint eco2_1g_footprint eco2_own_checks eco2_1g_own_checks \
   eco2_worst_paths eco2_1g_worst_paths
 
+# each ECO layout's views carry the list of its free spares with their places, the next ECO's start;
+# the spare report that writes it must pass
+views_free_spares = mkdir -p $(2)/work; \
+	$(call spare_report_run,$(1).def,$(2)/$(TOP)_free_spares.txt,$(2)/work/spare_report.log) \
+	  || { rm -f $(2)/$(TOP)_free_spares.txt; tail -5 $(2)/work/spare_report.log; exit 1; }; \
+	grep -E '^(spare cells free|spare free list|PASS)' $(2)/work/spare_report.log
+
 eco2_views:
 	$(MAKE) --no-print-directory views VIEWS_FINAL=$(abspath $(ECO2_FLOW))/mre_slice_eco2 VIEWS_DIR=$(ECO2_DIR)/views \
 	  VIEWS_MODEL_CORNERS="SS_aged TT FF"
+	@$(call views_free_spares,$(ECO2_FLOW)/mre_slice_eco2,$(ECO2_DIR)/views)
 
 eco2_1g_views:
 	$(MAKE) --no-print-directory views VIEWS_FINAL=$(abspath $(ECO2_1G_FLOW))/mre_slice_1g_eco2 VIEWS_DIR=$(ECO2_1G_DIR)/views \
 	  VIEWS_FUNC_SDC=$(GRADE1G_SDC) VIEWS_MODEL_CORNERS="SS_aged TT FF"
+	@$(call views_free_spares,$(ECO2_1G_FLOW)/mre_slice_1g_eco2,$(ECO2_1G_DIR)/views)
 
 eco2_footprint:
 	@$(call footprint_run,$(ECO2_DIR)/views/work/footprint.log,$(ECO1_DIR)/views/$(TOP).lef,$(ECO2_DIR)/views/$(TOP).lef)

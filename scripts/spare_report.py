@@ -585,6 +585,8 @@ def report(args):
     print("FIGURE spare_free_cells %d" % len(free))
     print("FIGURE spare_used_cells %d" % len(used))
     with open(args.free_list, "w") as handle:
+        handle.write("# free spare cells of %s, written by scripts/spare_report.py: instance, cell, lower left "
+                     "corner x y in um\n" % os.path.basename(args.layout))
         for name in free:
             master, x, y, _ = layout.components[name]
             handle.write("%s %s %.3f %.3f\n" % (name, master, x / dbu, y / dbu))
