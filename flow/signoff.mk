@@ -21,16 +21,18 @@ SIGNOFF_FRESH = $(KIT_DIR) $(SYNTH_DIR) $(FLOW_BUILD) $(VIEWS_DIR) $(BUILD)/eco1
 .PHONY: signoff signoff_releases signoff_14 signoff_pool
 
 # The pool of checks that follows the layouts: the nine sign-offs and the nine sets of own checks, the
-# standby bad case on release 1.1's layout and the abstract comparisons, side by side at pinned
-# thread counts whose sum stays within the machine's cores, longest first, within memory. A job's
-# memory is the peak of its process group's summed resident memory as measured once (run records), and
-# its minutes are its measured run time, which only set the order.
+# standby bad case on release 1.1's layout and the abstract comparisons, side by side at pinned thread
+# counts whose sum stays within the machine's 15 cores, longest first, within memory. A job's memory is
+# the peak of the summed resident memory of its processes, measured once on r28's layouts: 14.2 GiB for
+# a sign-off at 5 threads (which kept 5.2 cores busy on average) and 1.6 GiB for a set of own checks
+# (1.5 cores at 4 threads). So three sign-offs fill the machine, and the own checks run at one thread
+# each as sign-offs end.
 SIGNOFF_POOL_THREADS ?= 15
-SIGNOFF_POOL_MEMORY ?= 40
+SIGNOFF_POOL_MEMORY ?= 45
 SIGNOFF_JOB_THREADS ?= 5
-SIGNOFF_JOB_MEMORY ?= 10
-OWN_JOB_THREADS ?= 2
-OWN_JOB_MEMORY ?= 4
+SIGNOFF_JOB_MEMORY ?= 15
+OWN_JOB_THREADS ?= 1
+OWN_JOB_MEMORY ?= 2
 SIGNOFF_POOL_DIR = $(BUILD)/signoff
 SIGNOFF_FOOTPRINTS = grade1g_footprint lp_footprint lp1g_footprint sp_footprint sp1g_footprint eco2_footprint \
   eco2_1g_footprint
@@ -43,7 +45,8 @@ signoff_job = $(call pool_job,$(1)_signoff,$(1),$(SIGNOFF_JOB_THREADS),$(SIGNOFF
 own_job = $(call pool_job,$(1)_own,$(1),$(OWN_JOB_THREADS),$(OWN_JOB_MEMORY),$(3),-,$(MAKE) --no-print-directory $(2) \
 	OWN_THREADS=$(OWN_JOB_THREADS) OWN_SIM_THREADS=$(OWN_JOB_THREADS))
 
-# minutes: the sign-offs and own checks of run r28
+# minutes: the sign-offs of r28 and the own checks measured with the memory; release 1.1's own checks
+# go first among theirs, since the standby bad case reads its activity
 signoff_pool:
 	mkdir -p $(SIGNOFF_POOL_DIR)
 	rm -f $(SIGNOFF_JOBS)
@@ -56,15 +59,15 @@ signoff_pool:
 	$(call signoff_job,mre_slice_1g_sp,signoff/mre_slice_1g_sp.toml,34) \
 	$(call signoff_job,mre_slice_eco2,signoff/mre_slice_eco2.toml,47) \
 	$(call signoff_job,mre_slice_1g_eco2,signoff/mre_slice_1g_eco2.toml,47) \
-	$(call own_job,mre_slice,own_checks,25) \
-	$(call own_job,mre_slice_eco1,eco1_own_checks,25) \
-	$(call own_job,mre_slice_1g,grade1g_own_checks,25) \
-	$(call own_job,mre_slice_lp,lp_own_checks,25) \
-	$(call own_job,mre_slice_1g_lp,lp1g_own_checks,25) \
-	$(call own_job,mre_slice_sp,sp_own_checks,25) \
-	$(call own_job,mre_slice_1g_sp,sp1g_own_checks,25) \
-	$(call own_job,mre_slice_eco2,eco2_own_checks,25) \
-	$(call own_job,mre_slice_1g_eco2,eco2_1g_own_checks,25) \
+	$(call own_job,mre_slice_eco1,eco1_own_checks,31) \
+	$(call own_job,mre_slice,own_checks,31) \
+	$(call own_job,mre_slice_1g,grade1g_own_checks,31) \
+	$(call own_job,mre_slice_lp,lp_own_checks,31) \
+	$(call own_job,mre_slice_1g_lp,lp1g_own_checks,31) \
+	$(call own_job,mre_slice_sp,sp_own_checks,31) \
+	$(call own_job,mre_slice_1g_sp,sp1g_own_checks,31) \
+	$(call own_job,mre_slice_eco2,eco2_own_checks,31) \
+	$(call own_job,mre_slice_1g_eco2,eco2_1g_own_checks,31) \
 	$(call pool_job,lp_standby_bad,mre_slice_lp,1,2,3,mre_slice_eco1_own,$(MAKE) --no-print-directory lp_standby_bad) \
 	$(foreach stage,$(SIGNOFF_FOOTPRINTS),\
 	  $(call pool_job,$(stage),-,1,1,1,-,$(MAKE) --no-print-directory $(stage)))
