@@ -59,7 +59,7 @@ def main():
             continue
         row = rows[0]
         proofs = os.path.join(folder, "mutants", "proofs")
-        change = re.sub(r"^(\.\./)+var/cache/[^/]+/", "build/", row["change"])
+        change = re.sub(r"^(\.\./)+(var/cache/)?[^/]+/", "build/", row["change"])
         print("\t".join([name, row["draw"], row["verdict"] + (" (%s)" % row["run"] if row["run"] else ""),
                          ending(os.path.join(proofs, "proof%s.log" % args.number)),
                          ending(os.path.join(proofs, "spread%s.log" % args.number)),
