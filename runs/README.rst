@@ -739,6 +739,96 @@ and macros in um2.
      - 22,096
      - 53,057
      - 013
+   * - signoff-r29
+     - whole sign-off of 1.0 in the clean make signoff r29 (all nine layouts rebuilt, every sign-off and own check in one pool), PASS
+     - +112.1
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,740
+     - 53,537
+     - 014
+   * - signoff-eco1-r29
+     - whole sign-off of 1.1 in the same run, PASS
+     - +114.3
+     - 0
+     - +35.1 / +12.6
+     - -
+     - -
+     - 21,747
+     - 53,600
+     - 014
+   * - signoff-1g-r29
+     - whole sign-off of the 1.2 grade in the same run, PASS
+     - +40.3
+     - 0
+     - +33.8 / +13.8
+     - -
+     - -
+     - 22,075
+     - 52,638
+     - 014
+   * - signoff-lp-r29
+     - whole sign-off of mre_slice_lp in the same run, PASS
+     - +67.5
+     - 0
+     - +36.5 / +13.2
+     - -
+     - -
+     - 21,747
+     - 53,600
+     - 014
+   * - signoff-1g-lp-r29
+     - whole sign-off of mre_slice_1g_lp in the same run, PASS
+     - +46.3
+     - 0
+     - +39.9 / +13.4
+     - -
+     - -
+     - 22,096
+     - 53,057
+     - 014
+   * - signoff-sp-r29
+     - whole sign-off of mre_slice_sp in the same run, PASS
+     - +64.8
+     - 0
+     - +38.1 / +12.9
+     - -
+     - -
+     - 21,940
+     - 54,378
+     - 014
+   * - signoff-1g-sp-r29
+     - whole sign-off of mre_slice_1g_sp in the same run, PASS
+     - +37.0
+     - 0
+     - +40.8 / +12.9
+     - -
+     - -
+     - 22,235
+     - 54,405
+     - 014
+   * - signoff-eco2-r29
+     - whole sign-off of mre_slice_eco2 in the same run, PASS
+     - +59.4
+     - 0
+     - +36.4 / +6.9
+     - -
+     - -
+     - 21,940
+     - 54,378
+     - 014
+   * - signoff-1g-eco2-r29
+     - whole sign-off of mre_slice_1g_eco2 in the same run, PASS
+     - +32.0
+     - 0
+     - +40.8 / +10.0
+     - -
+     - -
+     - 22,235
+     - 54,405
+     - 014
 
 An overflow "over reserve" counts tracks beyond the capacity that the router's layer adjustments leave,
 with real tracks still free on every such edge.
