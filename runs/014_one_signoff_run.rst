@@ -25,8 +25,8 @@ sessions of their own. A job fails on a non-zero exit or when its log lacks the 
 footprint``).
 
 The planned memories come from one measurement on r28's layouts, in r28's checkout: the sign-off of
-``mre_slice_1g_eco2`` at 5 threads and ``make eco2_1g_own_checks`` at 4, side by side on 21 December from 15:40, with a CI run
-beside them from 16:00 to 16:27.
+``mre_slice_1g_eco2`` at 5 threads and ``make eco2_1g_own_checks`` at 4, side by side on 21 December from
+15:40, with a CI run beside them from 16:00 to 16:27.
 
 .. list-table:: measured once before r29
    :header-rows: 1
@@ -55,11 +55,11 @@ Run r29
 
 ``make signoff`` ran from a clean checkout of e825976 (the pool's commit 9a6f9f0 with the mutant draw report
 beside it) with the locked files copied in, ``git status`` clean, an empty ``HOME`` and a bare environment
-(``PATH``, ``FLOW_HOME``, ``PYTHON_EXE``, ``LANG``, ``TMPDIR``), on 21 December from 20:38:43 to 22:44:54: **2 h 6 min**,
-with no other flow, sign-off or CI run beside it. It exited 0, and its pool's closing line was ``job_pool:
-26 passed, 0 failed``. An earlier start of the same run, at 9a6f9f0, was cut off when its machine was
-shut down during its last sign-off; its build folder went with the machine, and nothing in this record
-comes from it.
+(``PATH``, ``FLOW_HOME``, ``PYTHON_EXE``, ``LANG``, ``TMPDIR``), on 21 December from 20:38:43 to 22:44:54:
+**2 h 6 min**, with no other flow, sign-off or CI run beside it. It exited 0, and its pool's closing line
+was ``job_pool: 26 passed, 0 failed``. An earlier start of the same run, at 9a6f9f0, was cut off when its
+machine was shut down during its last sign-off; its build folder went with the machine, and nothing in this
+record comes from it.
 
 .. list-table:: r29's phases (times from its log)
    :header-rows: 1
@@ -249,7 +249,7 @@ DEFs
 Each of the twelve DEFs came out with the SHA-1 that r27 and r28 gave (``runs/013_spares_eco2.rst``, Sign-off
 (run r27), first 12 hex digits there):
 
-.. list-table:: DEFs of r29 (``sha1sum``)
+.. list-table:: DEFs of r29 (SHA-1 of each file)
    :header-rows: 1
 
    * - DEF
@@ -295,26 +295,26 @@ Each of the twelve DEFs came out with the SHA-1 that r27 and r28 gave (``runs/01
 Where the time went
 ~~~~~~~~~~~~~~~~~~~
 
-The run took 2 h 6 min, within the aim of four hours. The layouts took 29.6 min against r28's 51 min, at
-the same thread counts and with the same DEFs, and each sign-off 22 to 28 min with 114 to 134 CPU minutes,
+The run took 2 h 6 min, within the aim of four hours. The layouts took 29.6 min against r28's 51 min, at the
+same thread counts and with the same DEFs, and each sign-off 22 to 28 min with 114 to 134 CPU minutes,
 against 54.8 min and 285.2 CPU minutes for the sign-off of ``mre_slice_1g_eco2`` measured on r28's layouts
-earlier the same day; the own checks took 12 to 15 min at one thread against 31 min at four. The same work took
-about half the CPU time; why was not traced, and the plan above is from the slower figures. In the pool,
-three sign-offs ran side by side from 21:08:53 to 22:03:40, two until 22:22:49, and the own checks took the
-freed threads from 22:03:40. The planned minutes are r28's, measured at 8 threads, under which the
-``mre_slice`` sign-off (30) sorted after the own checks (31): it started at 22:22:49, when a slot was
-free, and ran alone from 22:31:21 to 22:44:54, 13.6 min with 5 of the 15 threads in use. The pool's jobs
-held 1,271 thread-minutes (wall time times pinned threads), 84.7 min on 15 threads, against its 96.0 min;
-no order of these jobs within 15 threads ends before that bound, and none was run to test one.
+earlier the same day; the own checks took 12 to 15 min at one thread against 31 min at four. The same work
+took about half the CPU time; why was not traced, and the plan above is from the slower figures. In the
+pool, three sign-offs ran side by side from 21:08:53 to 22:03:40, two until 22:22:49, and the own checks
+took the freed threads from 22:03:40. The planned minutes are r28's, measured at 8 threads, under which the
+``mre_slice`` sign-off (30) sorted after the own checks (31): it started at 22:22:49, when a slot was free,
+and ran alone from 22:31:21 to 22:44:54, 13.6 min with 5 of the 15 threads in use. The pool's jobs held
+1,271 thread-minutes (wall time times pinned threads), 84.7 min on 15 threads, against its 96.0 min; no
+order of these jobs within 15 threads ends before that bound, and none was run to test one.
 
 Peak memory
 ~~~~~~~~~~~
 
-Sign-offs peaked at 13.79 to 15.35 GiB, against the 15 GiB planned from the one measurement (14.21 GiB):
-the three highest sum to 45.6 GiB on this 47 GiB machine. Whether peaks of three sign-offs ever fell
-together was not recorded; ``free`` read at 21:45 and 22:05 showed 17 and 20 GiB available. Own checks peaked at 1.51 to 1.65 GiB against
-2 GiB planned, and the standby bad case at 1.53 GiB. The abstract comparisons ended within the pool's 2 s
-sampling and have no peak.
+Sign-offs peaked at 13.79 to 15.35 GiB, against the 15 GiB planned from the one measurement (14.21 GiB): the
+three highest sum to 45.6 GiB on this 47 GiB machine. Whether peaks of three sign-offs ever fell together
+was not recorded; ``free`` read at 21:45 and 22:05 showed 17 and 20 GiB available. Own checks peaked at 1.51
+to 1.65 GiB against 2 GiB planned, and the standby bad case at 1.53 GiB. The abstract comparisons ended
+within the pool's 2 s sampling and have no peak.
 
 Mutant 13
 ~~~~~~~~~
@@ -407,10 +407,11 @@ Free spares in the hand-off views
 ---------------------------------
 
 ``make eco2_views`` and ``make eco2_1g_views`` now run the spare report on the ECO layout and hand over
-``mre_slice_free_spares.txt`` beside the other views: a title line naming the layout and the generator,
-then each free spare's instance, cell and lower left corner in um. The report must pass, and on release
-1.3's layout, which holds no spares, it fails and leaves no list. In r29, ``make eco2_views`` handed over 1,379 free spares and ``make
-eco2_1g_views`` 1,408, as the own spare reports of the same layouts count them (49 and 48 used).
+``mre_slice_free_spares.txt`` beside the other views: a title line naming the layout and the generator, then
+each free spare's instance, cell and lower left corner in um. The report must pass, and on release 1.3's
+layout, which holds no spares, it fails and leaves no list. In r29, ``make eco2_views`` handed over 1,379
+free spares and ``make eco2_1g_views`` 1,408, as the own spare reports of the same layouts count them (49
+and 48 used).
 
 Weaknesses and what went unchecked
 ----------------------------------
