@@ -403,6 +403,9 @@ The pool's bad case (``make job_pool_bad``, in CI) gives it a list with a failed
 checks and a job that exits 0 without its verdict line, beside jobs that pass, one of which waits for a
 failed job. The pool must exit 1 and name exactly those three.
 
+After r29, ``.ci/run`` on a clean clone of c399f9d (r29's records) with an empty ``HOME`` and nothing beside
+it passed 31 of 31 steps in 14 min 12 s and ended ``ci: 31 passed, 0 failed``.
+
 Free spares in the hand-off views
 ---------------------------------
 
