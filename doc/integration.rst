@@ -28,11 +28,11 @@ Clocks
 
 Clock uncertainty is 35 ps for setup and 8 ps for hold on both clocks in both modes. The two clocks
 meet only at the APB crossing, a request and acknowledge handshake through two-flip-flop
-synchronizers, so the parent needs no phase relation between them. The bridge's handling of a core
-reset relies on ``apb_pclk`` being no faster than ``clk``, and the parent must not run it faster.
-Both clocks must run through every reset. The slice makes no divided or generated clock at its
-boundary. Its four-cycle bank phase is internal, and the ingress sources follow ``ingN_ready``
-without knowing it.
+synchronizers, so the parent needs no phase relation between them. The bridge relies on ``apb_pclk``
+at no more than half the ``clk`` frequency in ``func``, and the parent must not run it faster. Both
+clocks must run through every reset. ``apb_pclk`` may stop while no access is in flight and neither
+reset is asserted. The slice makes no divided or generated clock at its boundary. Its four-cycle
+bank phase is internal, and the ingress sources follow ``ingN_ready`` without knowing it.
 
 The slice's clock tree must meet 80 ps of skew and 350 ps of insertion delay at ``SS_aged``, counted
 from the ``clk`` pin. The project's clock report on the layout of run r23 measured 46.8 ps and
@@ -75,7 +75,8 @@ after it rises. A core reset alone empties the queues, clears the counters, sets
 to 0, cuts a copy in flight and leaves the ingress disabled until software sets ``CTRL.INGRESS_EN``.
 The table keeps its contents. The APB slave keeps running and refuses every access that begins after
 the reset begins and before its core-ready flag rises again, which is at least six ``apb_pclk``
-cycles after the reset begins and three after it ends.
+cycles after the reset begins and three after it ends. When a core reset begins before the flag has
+risen after an earlier one, the six cycles count from the earlier reset.
 
 An APB reset alone returns the APB slave to idle and drops any request. The core, its registers, the
 table and the traffic are not affected. An access that begins in the first ``apb_pclk`` cycle after
@@ -208,9 +209,10 @@ uncertainty. The minimum external delay is 0 ps on every port.
      - 5.965 ns
 
 Every data port is registered next to its pin inside the slice, so the inside figure is a single
-register and its pin wire. The one exception is ``ingN_valid``, which also enables the clock gate of
-its port's input registers in the same cycle. That gate is placed next to the ingress column for this
-reason.
+register and its pin wire. The exceptions are ``ingN_valid``, which also enables the clock gate of
+its port's input registers in the same cycle, and ``apb_psel`` and ``apb_presetn``, which enable the
+APB bridge's clock gate in the same ``apb_pclk`` cycle. The ingress gate is placed next to the
+ingress column for this reason.
 
 The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF. The
 timing models are written without the input drivers, so the parent times its own drivers against

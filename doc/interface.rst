@@ -14,8 +14,8 @@ The slice comes in two speed grades with the same ports, registers and behaviour
 at 1.000 ns, with the function of release 1.1. The external budgets below are the same for both, so
 the 1 GHz grade leaves 111 ps less inside the slice. The egress and ingress throughput rises with the
 clock from 460.8 to 512.0 Gb/s, and a lone cell still leaves within 20 cycles. The APB clock stays at
-100 MHz and must be no faster than ``clk`` in either grade. Release 1.4 adds ``STATUS.DROP_SEEN`` to
-both grades (Drop summary).
+100 MHz, and in ``func`` both grades need ``apb_pclk`` at no more than half the ``clk`` frequency.
+Release 1.4 adds ``STATUS.DROP_SEEN`` to both grades (Drop summary).
 
 Ports
 -----
@@ -278,7 +278,8 @@ it next owns that beat's bank pair, four cycles later.
 
 * during a core reset,
 * while the ingress is disabled (``CTRL.INGRESS_EN`` = 0, the reset value),
-* for beat 0 while the port has no prefetched buffer slot (the buffer is full).
+* for beat 0 while the port has no prefetched buffer slot (the buffer is full, or its only free slot
+  is the other port's).
 
 A cell in progress when the ingress is disabled is neither dropped nor cut. Its remaining beats are
 taken after the ingress is enabled again.
@@ -437,8 +438,8 @@ branch that reaches a head while it is disabled. Such a branch is dropped and co
 Registers
 ---------
 
-Registers are 32 bits wide and word aligned. ``apb_paddr[1:0]`` are not decoded, and the testbench
-uses aligned addresses only.
+Registers are 32 bits wide and word aligned. An access with ``apb_paddr[1:0]`` not 0 is to an
+unmapped address.
 
 .. list-table::
    :header-rows: 1
@@ -556,11 +557,12 @@ next access sees the new index. A ``TBL_DATA`` access that ends with ``apb_pslve
 never step the index.
 
 A core reset clears ``TBL_AUTO_INC`` with ``INGRESS_EN`` and sets ``TBL_INDEX`` to 0, so software
-that was loading the table with auto-increment must set the bit and the index again after the
-reset. ``apb_pready`` stays low for several ``apb_pclk`` cycles while the core answers, and
-is high only in the last cycle of an access. While the core is out of reset an access ends within 20
-``apb_pclk`` cycles. ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are registered.
-``apb_prdata`` has no meaning for a write or for an access that ends with an error.
+that was loading the table with auto-increment must set the bit and the index again after the reset.
+``apb_pready`` stays low for several ``apb_pclk`` cycles while the core answers, and is high only in
+the last cycle of an access. While the core is out of reset an access ends within 20 ``apb_pclk``
+cycles, counted from its setup cycle to the cycle with ``apb_pready``, both included.
+``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are registered. ``apb_prdata`` has no meaning for
+a write or for an access that ends with an error.
 
 Drop summary
 ~~~~~~~~~~~~
@@ -608,11 +610,13 @@ until its end. ``crd_return`` is ignored while ``rst_n`` is low (see Credits).
 The APB slave keeps running. Each core reset raises a reset notice to the bridge, which the core
 holds until the bridge acknowledges it, so even the shortest core reset is seen. The bridge's
 core-ready flag falls within three ``apb_pclk`` cycles after the core reset begins, and rises three
-``apb_pclk`` cycles after the notice and its acknowledge have both fallen, which is never earlier than
-six ``apb_pclk`` cycles after the reset begins, nor earlier than three after it ends. An access that
-begins after the core reset begins and before the flag rises ends with ``apb_pslverr`` = 1 and has no
-effect. The core refuses an access that the bridge passed on just before its flag fell, for as long
-as the notice or its acknowledge is high.
+``apb_pclk`` cycles after the notice and its acknowledge have both fallen, which is never earlier
+than six ``apb_pclk`` cycles after the reset begins, nor earlier than three after it ends. When a
+core reset begins before the flag has risen after an earlier one, the six cycles count from the
+earlier reset. An access that begins after the core reset begins and before the flag rises ends with
+``apb_pslverr`` = 1 and has no effect. An access begins at the ``apb_pclk`` edge that samples its
+access phase. The core refuses an access that the bridge passed on just before its flag fell, for as
+long as the notice or its acknowledge is high.
 
 An access in flight when a core reset begins ends with either response. It is never carried out
 after the reset, so a table write in flight leaves at its index either the old or the new entry.

@@ -179,7 +179,7 @@ the fanout-set functions are in the package ``mre_pkg``.
    * - constant
      - value
    * - ``STAMP_WIDTH`` (W)
-     - 16
+     - 18
    * - ``NUM_LINKS``
      - 8
    * - ``NUM_SETS``
@@ -229,7 +229,7 @@ Memories
 The buffer holds 256 cells of 128 bytes (32 KiB). The table holds 2,048 entries of 32 bits, two to a
 64-bit word. The 256x64 macro has no write mask, so a table write reads the word, replaces one half
 and writes the whole word back. A descriptor entry holds the slot, stamp and both groups of the next
-cell in the queue, 8 + W + 22 bits, which is 46 bits at W = 16 and fits the 64-bit word for any W up
+cell in the queue, 8 + W + 22 bits, which is 48 bits at W = 18 and fits the 64-bit word for any W up
 to 34.
 
 Timing through the macros rests on the kit's abstract SRAM models, so every timing and power figure
@@ -375,8 +375,8 @@ itself, and each later stage's gate by the registered valid of the stage before,
 its first edge.
 
 The testbench measures ``lone_cell_latency_cycles`` from the cycle in which beat 0 is first
-presented to the cycle in which the copy's beat 0 is valid. The figure is the worst over both ports
-and every phase, each cell arriving after an idle period.
+presented to the cycle in which its first copy's beat 0 is valid. The figure is the worst over both
+ports and every phase, each cell arriving after an idle period.
 
 Measured latency
 ~~~~~~~~~~~~~~~~
@@ -384,7 +384,7 @@ Measured latency
 The steps above are the RTL's own cycle numbers, the same for both ports, with port 1 two phases later.
 The testbench run ``latency`` sends 32 lone cells after idle periods, on both ports, at offsets 0 to 7
 and as single and pair cells, and measures ``lone_cell_latency_cycles`` from the cycle in which beat 0 is
-first presented to the cycle in which the copy's beat 0 is valid.
+first presented to the cycle in which its first copy's beat 0 is valid.
 
 .. list-table::
    :header-rows: 1
@@ -463,10 +463,10 @@ Stamp width
 The longest wait that order must cover is a full buffer drained through one link. One 1024-bit cell
 at 53 Gb/s takes 19.3 ns, which is 17.4 cycles, so 256 cells take about 4,450 cycles. That wait must
 stay below 2^(W-1), so W is at least 14 (2^13 = 8,192). The plan is W = 16, which covers 32,768
-cycles, and 12 to 18 is accepted. The first synthesis counts cells, and W is then set between 14 and
-18 to come nearest to 48,000 cells. One stamp bit costs about 420 cells, so W moves the count by
-about 2%. Where the count is still off, the planned size is corrected to it, and no logic is added
-or removed for size.
+cycles, and 12 to 18 is accepted. Of the widths from 14 to 18, W = 18 comes nearest to 48,000 cells
+in the first synthesis, so a head becomes aged after 131,072 cycles. One stamp bit costs about 420
+cells, so W moves the count by about 2%. Where the count is still off, the planned size is corrected
+to it, and no logic is added or removed for size.
 
 Throughput
 ----------
@@ -507,8 +507,8 @@ its core-ready flag falls at the same edge. The flag rises three ``apb_pclk`` cy
 and the acknowledge have both fallen. The core refuses every request that it sees while the notice or
 the synchronized acknowledge is high. A request that the bridge started just before its flag fell
 therefore still meets one of them, because the acknowledge stays high for a full round trip. This
-holds while ``apb_pclk`` is no faster than ``clk``. The outcome of each access, and of each reset
-alone, is given in the interface document.
+holds with ``apb_pclk`` at no more than half the ``clk`` frequency. The outcome of each access, and
+of each reset alone, is given in the interface document.
 
 Protocol models
 ---------------
@@ -681,10 +681,11 @@ captures, the ingress ready registers, the stamp and phase counters, the synchro
 enables.
 
 The gate of an ingress port's input registers takes its enable from ``ingN_valid`` in the same
-cycle, which makes it the only path from an input pin to a clock gate. It has the 611 ps that the
-500 ps input budget leaves, less the uncertainty, the gate's setup and the time by which the gate's
-clock arrives ahead of the registers' clock. With the whole insertion delay below the gate about
-200 ps remain, so the gate is placed next to the ingress column.
+cycle. With the APB bridge's gate, which takes its enable from ``apb_psel`` and ``apb_presetn`` in
+the same ``apb_pclk`` cycle, these are the only paths from an input pin to a clock gate. The ingress
+gate has the 611 ps that the 500 ps input budget leaves, less the uncertainty, the gate's setup and
+the time by which the gate's clock arrives ahead of the registers' clock. With the whole insertion
+delay below the gate about 200 ps remain, so the gate is placed next to the ingress column.
 
 Clock tree
 ~~~~~~~~~~
