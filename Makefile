@@ -18,6 +18,7 @@ include tests/cases/mutant25/mutant25.mk
 include lp/lp.mk
 include sp/sp.mk
 include eco/eco2.mk
+include fix/fix.mk
 include scripts/bank_idle.mk
 
 SIGNOFF ?= signoff

@@ -65,7 +65,7 @@ reason = "held stable by the bridge while the request is high; the core reads th
 [[crossing]]
 scheme = "qualified"
 from = ["registers.acknowledge_read_data", "registers.acknowledge_error"]
-reason = "held stable by the core while the acknowledge is high; the bridge reads them only after its synchronized acknowledge rises"
+reason = "held stable by the core while the acknowledge is high; the bridge reads them only after its synchronized acknowledge rises. A core reset while the acknowledge is high drops it, and the core can then rewrite them while the synchronized acknowledge is still high: a fault of this RTL, mended in release 1.5"
 
 # ECO 2 in metal only on the routed base: the same cells in the same places, fill too, and the wiring
 # of M6 to M9 and V5 to V9 kept; only the touched nets are routed again, on M2 to M5

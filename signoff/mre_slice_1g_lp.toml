@@ -65,7 +65,7 @@ reason = "held stable by the bridge while the request is high; the core reads th
 [[crossing]]
 scheme = "qualified"
 from = ["registers.acknowledge_read_data", "registers.acknowledge_error"]
-reason = "held stable by the core while the acknowledge is high; the bridge reads them only after its synchronized acknowledge rises"
+reason = "held stable by the core while the acknowledge is high; the bridge reads them only after its synchronized acknowledge rises. A core reset while the acknowledge is high drops it, and the core can then rewrite them while the synchronized acknowledge is still high: a fault of this RTL, mended in release 1.5"
 
 # the swap stage changes threshold flavours alone: every cell keeps its place, connections and wires,
 # and the footprint stays that of the new layout, whose abstract is compared with release 1.0's
