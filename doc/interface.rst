@@ -432,8 +432,10 @@ Order
 
 The copies of each link follow the order rule in the specification (Queues, stamps and arbitration).
 A pair cell is sent to both of its links, in either order. A link that is disabled sends no copy of a
-branch that reaches a head while it is disabled. Such a branch is dropped and counted in
-``DROP_LINK_DISABLED``.
+branch that is owed at a head in a cycle in which the link is disabled, whether the branch reached
+the head before or after the link was disabled, and even if the link is enabled again before the
+branch is dropped. Such a branch is dropped and counted in ``DROP_LINK_DISABLED`` within 256 ``clk``
+cycles of the first such cycle.
 
 Registers
 ---------
@@ -660,7 +662,8 @@ Requests that meet
      - The order is free. A copy whose grant came first is sent whole and counted. No copy starts on
        the link after ``apb_pready`` of the write.
    * - a ``LINK_EN`` write that enables a link again
-     - Branches that reach a head from then on are granted. Branches already dropped stay dropped.
+     - Branches that reach a head from then on are granted. A branch that was owed at a head while the
+       link was disabled is dropped, also when its drop comes after the write.
    * - a branch for a disabled link reaches a head while the other branch's read is in progress
      - The branch is dropped and counted, and the read of the other branch releases the slot.
    * - a credit return and a grant of one link in one cycle

@@ -424,10 +424,11 @@ Stamps
 
 The stamp is a free-running counter of W bits. The age of a head is ``stamp_now`` minus its stamp,
 modulo 2^W. A head becomes aged when its age reaches 2^(W-1), and it stays aged until it leaves the
-head. Head x is older than head y when x is aged and y is not, or when both have the same aged state
-and (stamp(y) - stamp(x)) modulo 2^W lies between 1 and 2^(W-1) - 1. Equal stamps go to the lower
-queue index. First-come first-served order therefore holds for every cell that waits less than
-2^(W-1) cycles.
+head. An aged head is older than one that is not. Of two heads in the same aged state, aged or not,
+the one with the higher queue index is older when the other's stamp minus its own, modulo 2^W, lies
+between 1 and 2^(W-1). Otherwise, equal stamps included, the head with the lower queue index is
+older. First-come first-served order therefore holds for every cell that waits less than 2^(W-1)
+cycles, and two aged heads keep their arrival order when they arrived less than 2^(W-1) cycles apart.
 
 Order
 ~~~~~
@@ -450,12 +451,21 @@ link counts the registered ``crd_return`` pulses. It has a reset of its own, a r
 ``rst_n`` pin that follows ``rst_n`` by one edge, so it leaves reset ahead of the stretched core reset
 and counts every pulse from the first cycle in which ``rst_n`` is high. The transmit queues leave reset
 with ``rst_n`` and may return credit at once. The arbiters' clock gate opens for this reset too. No
-grant can take a credit while the core reset lasts, because the scheduler is still held in it.
+grant can be decided while the core reset lasts, because the scheduler is still held in it. A grant
+takes a credit only from a counter that holds one. The credit reset acts two edges ahead of the core
+reset, so a grant decided just before it can arrive at a cleared counter, and that grant takes nothing
+because the core reset cuts its copy.
 
 A link that software disables has its branches dropped and counted as they reach the head, whether
-or not the link holds a credit, so its queues drain and their slots return. One branch is dropped
-in a cycle at most (``link_drop_pulse``). Cells for a disabled link are still looked up and enqueued
-normally.
+or not the link holds a credit, so its queues drain and their slots return. A branch that is owed at
+a head in any cycle while its link is disabled, including one that was at the head when the link was
+disabled, is marked. A marked branch is never granted and is dropped even if the link is enabled
+again first. One branch is dropped in a cycle at most (``link_drop_pulse``). Drops are chosen in even
+cycles and go round the 36 queues in index order, from the queue after the one chosen last. A
+waiting queue is therefore chosen within 36 choices, or 72 when a grant to its other branch takes the
+queue at a choice, and a pair head with both branches marked needs one round more. Each marked branch
+is dropped within 256 cycles of the first cycle in which it is owed at the head with its link
+disabled. Cells for a disabled link are still looked up and enqueued normally.
 
 Stamp width
 ~~~~~~~~~~~
@@ -496,9 +506,11 @@ auto-increment). It uses the odd phases, in which no
 lookup reads a table macro, and acknowledges a write after the word is written back. The counters
 are 32 bits wide and run in ``clk``.
 
-Every clock gate is open while the core reset is asserted, so that gated registers see it. The core
-side of the handshake leaves reset waiting for the request to be low, and answers a request that is
-already high with an error and no effect, so no access is carried out twice.
+Every clock gate is open while the core reset is asserted, so that gated registers see it. A core
+reset that finds the acknowledge high keeps it, and the answer under it, until the request falls,
+because the bridge's synchronized acknowledge may still be rising and the bridge reads the answer
+then. Otherwise the core side leaves reset idle and answers a request that is already high with an
+error and no effect, so no access is carried out twice.
 
 Each core reset sets a reset notice, a register that the core holds until the bridge acknowledges it
 through the synchronizers, so the bridge sees even the shortest core reset, and two resets close
