@@ -53,8 +53,18 @@ help:
 	@echo "               own checks (the spare report among them), views and abstract comparisons of all four"
 	@echo "make sp_pictures, eco2_pictures"
 	@echo "               the bases with their spare groups, and the ECO layouts with the spares they use"
-	@echo "make signoff   every stage of releases 1.0 to 1.4, then the whole sign-off and the own checks of all nine"
-	@echo "               configurations as a pool of jobs side by side (make signoff_pool once the layouts stand)"
+	@echo "make fix, fix1g"
+	@echo "               release 1.5: both grades anew from the mended RTL with spare cells (make fix_final,"
+	@echo "               fix1g_final), then the swap stage, into build/fix and build/1g_fix"
+	@echo "make fix_views, fix1g_views, fix_footprint, fix1g_footprint, fix_own_checks, fix1g_own_checks, fix_pictures"
+	@echo "               hand-off views, abstract comparisons, own checks and pictures of both layouts"
+	@echo "make fix_bench, fix_bench_bad"
+	@echo "               release 1.5's four tests on the mended RTL, and on ECO 2's RTL, where each must fail"
+	@echo "make signoff   release 1.5: both layouts and the released slot's, then both sign-offs, own checks"
+	@echo "               and abstract comparisons as a pool of jobs side by side (make signoff_pool once they stand)"
+	@echo "make signoff_1_4"
+	@echo "               every stage of releases 1.0 to 1.4, ECO stages included, then the sign-off and own checks"
+	@echo "               of those nine configurations (make signoff_pool_1_4 once the layouts stand)"
 	@echo "make model     the Murphi models (not in CI)"
 
 # function: lock, design description, bench, coverage and mutants on the RTL
@@ -65,7 +75,7 @@ ci-function: kit
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/mre_slice_place.def --out build/signoff/ci_early
 
-CI_STEPS = ci-function ci-eco1-function ci-grade1g-function ci-lp-function ci-sp-function ci-eco2-function eco2_bench eco2_bench_bad \
+CI_STEPS = ci-function ci-eco1-function ci-grade1g-function ci-lp-function ci-sp-function ci-eco2-function eco2_bench eco2_bench_bad ci-fix-function fix_bench fix_bench_bad \
   own_bank_idle own_bank_idle_bad own_bank_idle_mutant13 grade1g_constraints_check grade1g_constraints_check_bad mutant25_proof mutant25_proof_bad mutant25_any_start mutant25_any_start_bad kit_check kit_check_bad own_gating_idle own_gating_idle_bad synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad check_floorplan_include_bad job_pool_bad
 
 # every step runs, and the closing line counts them and names each failed step

@@ -18,7 +18,7 @@ SIGNOFF_THREADS_14 = 7
 SIGNOFF_FRESH = $(KIT_DIR) $(SYNTH_DIR) $(FLOW_BUILD) $(VIEWS_DIR) $(BUILD)/eco1 $(BUILD)/1g $(BUILD)/lp $(BUILD)/1g_lp \
   $(BUILD)/sp $(BUILD)/1g_sp $(BUILD)/eco2 $(BUILD)/1g_eco2
 
-.PHONY: signoff signoff_releases signoff_14 signoff_pool
+.PHONY: signoff_1_4 signoff_releases signoff_14 signoff_pool_1_4
 
 # The pool of checks that follows the layouts: the nine sign-offs and the nine sets of own checks, the
 # standby bad case on release 1.1's layout and the abstract comparisons, side by side at pinned thread
@@ -47,7 +47,7 @@ own_job = $(call pool_job,$(1)_own,$(1),$(OWN_JOB_THREADS),$(OWN_JOB_MEMORY),$(3
 
 # minutes: the sign-offs of r28 and the own checks measured with the memory; release 1.1's own checks
 # go first among theirs, since the standby bad case reads its activity
-signoff_pool:
+signoff_pool_1_4:
 	mkdir -p $(SIGNOFF_POOL_DIR)
 	rm -f $(SIGNOFF_JOBS)
 	@$(call signoff_job,mre_slice,$(SIGNOFF_CONFIG),30) \
@@ -78,7 +78,8 @@ signoff_pool:
 # and those of release 1.4 side by side as two serial makes (a shared job server would let the stock
 # flow's steps race), each stage at the thread count that made its released layout; then the pool. The
 # pool runs whatever the layouts gave, so that one run shows every miss, and the run fails on any miss.
-signoff:
+# This rebuilds and signs off releases 1.0 to 1.4 with their ECO stages; release 1.5 does not need it.
+signoff_1_4:
 	rm -rf $(SIGNOFF_FRESH)
 	@echo "== signoff start $$(date +%H:%M:%S)"
 	for stage in kit eco1_sources grade1g_sources lp1g_sources eco2_sources lp1g_synth $(LP_TABLE); do \
@@ -94,7 +95,7 @@ signoff:
 	wait $$release_14 || { status=1; echo "layouts of release 1.4: FAIL (build/signoff/release_14.log)"; }; \
 	grep -h -E '^== signoff' $(BUILD)/signoff/releases.log $(BUILD)/signoff/release_14.log; \
 	echo "== signoff pool $$(date +%H:%M:%S)"; \
-	$(MAKE) --no-print-directory signoff_pool || status=1; \
+	$(MAKE) --no-print-directory signoff_pool_1_4 || status=1; \
 	echo "== signoff end $$(date +%H:%M:%S)"; \
 	exit $$status
 
@@ -109,3 +110,70 @@ signoff_14:
 	  echo "== signoff stage $$stage $$(date +%H:%M:%S)"; \
 	  $(MAKE) --no-print-directory $$stage FLOW_THREADS=$(SIGNOFF_THREADS_14) || exit 1; \
 	done; } > $(BUILD)/signoff/release_14.log 2>&1
+
+# Release 1.5: the mended RTL's layouts of both grades side by side at 7 threads each, then the layouts
+# of releases 1.0 and 1.2 at 8 threads, as their DEFs were made, whose abstracts are the released slot
+# of each grade; then the pool of both sign-offs with --record, both sets of own checks and both
+# abstract comparisons. No ECO stage runs.
+SIGNOFF_STAGES_SLOT = synth groute final views grade1g_synth grade1g_final grade1g_views
+SIGNOFF_STAGES_FIX = fix_synth fix_final fix fix_views
+SIGNOFF_STAGES_FIX1G = fix1g_synth fix1g_final fix1g fix1g_views
+SIGNOFF_THREADS_15 = 7
+SIGNOFF_FRESH_15 = $(KIT_DIR) $(SYNTH_DIR) $(FLOW_BUILD) $(VIEWS_DIR) $(BUILD)/1g $(BUILD)/eco1 $(BUILD)/lp $(BUILD)/1g_lp \
+  $(BUILD)/eco2 $(BUILD)/1g_eco2 $(BUILD)/fix $(BUILD)/1g_fix
+
+.PHONY: signoff signoff_pool signoff_slot signoff_fix signoff_fix1g
+
+# two sign-offs at 6 threads and the own checks at one fill the 15 threads; minutes from the first
+# sign-offs of both layouts, the own checks' from r29
+signoff_pool: SIGNOFF_JOB_THREADS = 6
+signoff_pool:
+	mkdir -p $(SIGNOFF_POOL_DIR)
+	rm -f $(SIGNOFF_JOBS)
+	@$(call signoff_job,mre_slice_fix,signoff/mre_slice_fix.toml,30) \
+	$(call signoff_job,mre_slice_1g_fix,signoff/mre_slice_1g_fix.toml,30) \
+	$(call own_job,mre_slice_fix,fix_own_checks,15) \
+	$(call own_job,mre_slice_1g_fix,fix1g_own_checks,15) \
+	$(call pool_job,fix_footprint,-,1,1,1,-,$(MAKE) --no-print-directory fix_footprint) \
+	$(call pool_job,fix1g_footprint,-,1,1,1,-,$(MAKE) --no-print-directory fix1g_footprint)
+	$(PYTHON) scripts/job_pool.py $(SIGNOFF_JOBS) --threads $(SIGNOFF_POOL_THREADS) --memory $(SIGNOFF_POOL_MEMORY) \
+	  --logs $(SIGNOFF_POOL_DIR)/jobs --table $(SIGNOFF_POOL_DIR)/jobs_table.tsv
+
+signoff:
+	rm -rf $(SIGNOFF_FRESH_15)
+	@echo "== signoff start $$(date +%H:%M:%S)"
+	for stage in kit fix_sources $(LP_TABLE); do \
+	  echo "== signoff stage $$stage $$(date +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory $$stage || exit 1; \
+	done
+	mkdir -p $(BUILD)/signoff
+	@status=0; \
+	echo "== signoff layouts $$(date +%H:%M:%S)"; \
+	$(MAKE) --no-print-directory signoff_fix & fix=$$!; \
+	$(MAKE) --no-print-directory signoff_fix1g & fix1g=$$!; \
+	wait $$fix || { status=1; echo "layout of mre_slice_fix: FAIL (build/signoff/fix.log)"; }; \
+	wait $$fix1g || { status=1; echo "layout of mre_slice_1g_fix: FAIL (build/signoff/fix1g.log)"; }; \
+	$(MAKE) --no-print-directory signoff_slot || { status=1; echo "layouts of the released slot: FAIL (build/signoff/slot.log)"; }; \
+	grep -h -E '^== signoff' $(BUILD)/signoff/fix.log $(BUILD)/signoff/fix1g.log $(BUILD)/signoff/slot.log; \
+	echo "== signoff pool $$(date +%H:%M:%S)"; \
+	$(MAKE) --no-print-directory signoff_pool || status=1; \
+	echo "== signoff end $$(date +%H:%M:%S)"; \
+	exit $$status
+
+signoff_slot:
+	@{ for stage in $(SIGNOFF_STAGES_SLOT); do \
+	  echo "== signoff stage $$stage $$(date +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory $$stage || exit 1; \
+	done; } > $(BUILD)/signoff/slot.log 2>&1
+
+signoff_fix:
+	@{ for stage in $(SIGNOFF_STAGES_FIX); do \
+	  echo "== signoff stage $$stage $$(date +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory $$stage FLOW_THREADS=$(SIGNOFF_THREADS_15) || exit 1; \
+	done; } > $(BUILD)/signoff/fix.log 2>&1
+
+signoff_fix1g:
+	@{ for stage in $(SIGNOFF_STAGES_FIX1G); do \
+	  echo "== signoff stage $$stage $$(date +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory $$stage FLOW_THREADS=$(SIGNOFF_THREADS_15) || exit 1; \
+	done; } > $(BUILD)/signoff/fix1g.log 2>&1
