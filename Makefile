@@ -75,7 +75,7 @@ ci-function: kit
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_BUILD)/mre_slice_place.def --out build/signoff/ci_early
 
-CI_STEPS = ci-function ci-eco1-function ci-grade1g-function ci-lp-function ci-sp-function ci-eco2-function eco2_bench eco2_bench_bad ci-fix-function fix_bench fix_bench_bad \
+CI_STEPS = ci-function ci-eco1-function ci-grade1g-function ci-lp-function ci-sp-function ci-eco2-function eco2_bench eco2_bench_bad ci-fix-function fix_bench fix_bench_bad fix_gating_idle fix_gating_idle_bad \
   own_bank_idle own_bank_idle_bad own_bank_idle_mutant13 grade1g_constraints_check grade1g_constraints_check_bad mutant25_proof mutant25_proof_bad mutant25_any_start mutant25_any_start_bad kit_check kit_check_bad own_gating_idle own_gating_idle_bad synth place check_flow check_flow_bad equiv-place ci-early check_floorplan check_floorplan_bad check_floorplan_include_bad job_pool_bad
 
 # every step runs, and the closing line counts them and names each failed step

@@ -126,4 +126,25 @@ FIX1G_CI_CHECKS ?= lock,design,bench
 ci-fix-function: kit fix_sources
 	$(SIGNOFF) run signoff/mre_slice_fix.toml -j $(SIGNOFF_CORES) --only $(FIX_CI_CHECKS) --out build/signoff/ci_fix_function
 	$(SIGNOFF) run signoff/mre_slice_1g_fix.toml -j $(SIGNOFF_CORES) --only $(FIX1G_CI_CHECKS) --out build/signoff/ci_1g_fix_function
+# the register block's clock gate in the bench's idle run on the mended RTL, and its bad case with the
+# gate's enable held open through fresh, as the sign-off's control mutant 95 has it
+.PHONY: fix_gating_idle fix_gating_idle_bad
+
+FIX_GATING_BAD = $(GATING_BUILD)/fix_gating_idle_bad
+
+fix_gating_idle fix_gating_idle_bad: GATING_BENCH = $(OWN_MODELS) $(FIX_DIR)/tb/mre_ref_model.sv $(FIX_DIR)/tb/mre_slice_tb.sv \
+  scripts/gating_idle.sv
+
+fix_gating_idle: $(FIX_RTL_SOURCES) $(FIX_TB_SOURCES)
+	@$(call gating_idle_run,$(FIX_RTL_FILES),$(GATING_BUILD)/fix_gating_idle); exit $$status
+
+fix_gating_idle_bad: $(FIX_RTL_SOURCES) $(FIX_TB_SOURCES)
+	@rm -rf $(FIX_GATING_BAD)
+	@mkdir -p $(FIX_GATING_BAD)/rtl
+	@cp $(FIX_RTL_FILES) $(FIX_GATING_BAD)/rtl/
+	@sed -i "/assign clock_enable/,/;/ s/ | fresh | / | 1'b1 | /" $(FIX_GATING_BAD)/rtl/mre_registers.sv
+	@grep -q "request_sync | 1'b1 | " $(FIX_GATING_BAD)/rtl/mre_registers.sv || { echo "mutant 95 not applied"; exit 1; }
+	-@$(call gating_idle_run,$(patsubst rtl/%,$(FIX_GATING_BAD)/rtl/%,$(RTL_FILES)),$(FIX_GATING_BAD))
+	$(call expect_failure,$(FIX_GATING_BAD).log,$(OWN_CASES)/own_gating_idle/expected.txt)
+
 include fix/fix_bench.mk
