@@ -526,7 +526,9 @@ Protocol models
 ---------------
 
 The slot life and the queue pipeline are model-checked in Murphi at the smallest size at which
-requests collide. ``make model`` runs them, outside CI.
+requests collide. ``make model`` runs them, outside CI. The queue pipeline model chooses each head drop
+by the lowest queue index and has no mark, so it does not cover the drop order and the marked branches of
+Order above.
 
 .. list-table::
    :header-rows: 1
