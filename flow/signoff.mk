@@ -124,14 +124,15 @@ SIGNOFF_FRESH_15 = $(KIT_DIR) $(SYNTH_DIR) $(FLOW_BUILD) $(VIEWS_DIR) $(BUILD)/1
 
 .PHONY: signoff signoff_pool signoff_slot signoff_fix signoff_fix1g
 
-# two sign-offs at 6 threads and the own checks at one fill the 15 threads; minutes from the first
-# sign-offs of both layouts, the own checks' from r29
+# two sign-offs at 6 threads and the own checks at one fill the 15 threads; minutes and memory as
+# measured in r30 (sign-offs 25.8 and 26.3 min, peaks 16.4 and 16.2 GiB; own checks 15.0 min, 1.6 GiB)
 signoff_pool: SIGNOFF_JOB_THREADS = 6
+signoff_pool: SIGNOFF_JOB_MEMORY = 17
 signoff_pool:
 	mkdir -p $(SIGNOFF_POOL_DIR)
 	rm -f $(SIGNOFF_JOBS)
-	@$(call signoff_job,mre_slice_fix,signoff/mre_slice_fix.toml,30) \
-	$(call signoff_job,mre_slice_1g_fix,signoff/mre_slice_1g_fix.toml,30) \
+	@$(call signoff_job,mre_slice_fix,signoff/mre_slice_fix.toml,26) \
+	$(call signoff_job,mre_slice_1g_fix,signoff/mre_slice_1g_fix.toml,26) \
 	$(call own_job,mre_slice_fix,fix_own_checks,15) \
 	$(call own_job,mre_slice_1g_fix,fix1g_own_checks,15) \
 	$(call pool_job,fix_footprint,-,1,1,1,-,$(MAKE) --no-print-directory fix_footprint) \
