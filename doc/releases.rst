@@ -4,6 +4,50 @@ mre_slice release notes
 ``mre_slice`` is one multicast replication slice of a cell-switch fabric element, built flat on ASAP7 at
 900 MHz and, from release 1.2, at 1 GHz as well in the same footprint. Run records are in ``runs/``.
 
+Release 1.5
+-----------
+
+Release 1.5 mends four faults of the RTL that every earlier configuration carries, the nine of releases
+1.0 to 1.4 (``mre_slice``, ``mre_slice_eco1``, ``mre_slice_1g``, ``mre_slice_lp``, ``mre_slice_1g_lp``,
+``mre_slice_sp``, ``mre_slice_1g_sp``, ``mre_slice_eco2`` and ``mre_slice_1g_eco2``), in both grades:
+
+- A grant that the scheduler decided before a short core reset could land on the cleared credit counter
+  and wrap it to 63, after which the link sent 63 copies with no credit returned.
+- Head drops for disabled links always went to the lowest queue index with a request, so backlogged
+  single queues of disabled links starved the drops of pair queues for as long as their traffic lasted,
+  and a branch that had reached its head while its link was disabled was sent once the link was enabled
+  again.
+- A core reset dropped a raised acknowledge, and the core then answered the bridge's still-high request
+  again, rewriting the answer registers while the bridge could still sample them.
+- Two aged heads were ranked by queue index instead of by stamp.
+
+The mend (``fix/fix_rtl.patch`` on ECO 2's RTL) needs new logic in the queue manager and the link
+arbiters, which no metal fix on the spares could carry, so both grades are laid out anew in the same slot
+from the mended RTL, with spare cells and the swap stage, as release 1.4's bases were: ``mre_slice_fix``
+(900 MHz) and ``mre_slice_1g_fix`` (1 GHz). The behaviour is given in the specification (Queues, stamps
+and arbitration; Register access) and the interface document (Order; Requests that meet). Four bench
+tests, each failing on ECO 2's RTL and passing on the mended one, are in ``fix/fix_tb.patch``, and
+``make fix_bench`` runs them with the APB answer checker bound into the bridge. The run record is
+``runs/015_release_1_5.rst``.
+
+``make signoff`` now builds and signs off release 1.5 alone. The earlier ``make signoff``, which rebuilds
+releases 1.0 to 1.4 with the metal stages of ECO 1 and ECO 2, is ``make signoff_1_4``. It is outside the
+release build and CI, its scripts and patches stay in the tree, and it ran last as ``make signoff`` in
+r29, on a clean checkout of e825976; it was not run at release 1.5.
+
+Run r30, ``make signoff`` from a clean checkout of ec16548 with an empty ``HOME`` and nothing beside it,
+took 48.0 min and exited 0. Both sign-offs with ``--record`` ended in ``SIGNOFF PASS`` (signoff-fix-r30,
+signoff-1g-fix-r30), both sets of own checks passed, and both abstracts matched the released slot's; the
+DEFs are those of the layout runs fix-r1 and fix1g-r1. Against release 1.4's ECO 2 layouts, setup at
+``SS_aged`` is +70.2 and +38.8 ps (+59.4 and +32.0), hold at FF +13.1 and +13.4 ps (+6.9 and +10.0),
+standby 4.28% and 4.94% at ``TT`` and 6.09% and 7.20% at ``SS_aged``, 97.75% of the flip-flops are behind
+gates, and throughput (460.8 and 512.0 Gb/s) and lone-cell latency (16 cycles) are unchanged. Utilization
+rose to 52.85% and 52.84% (51.84% and 52.54%), within 52% +- 1; on the 900 MHz layout the router's repair
+after the tree resized most cells with no failing endpoint, for 2.0% more area. Open at release 1.5: the
+APB answer checker runs in ``make fix_bench`` and not in the sign-off's bench, whose design check refuses a
+bind; the stamp rule at a difference of exactly 2^(W-1); that repair; the Murphi queue-pipeline model,
+which keeps the earlier drop choice; and ``make signoff_1_4``, not run at this release.
+
 Release 1.4.1
 -------------
 

@@ -829,6 +829,48 @@ and macros in um2.
      - 22,235
      - 54,405
      - 014
+   * - fix-r1
+     - release 1.5 900 MHz: new layout of the mended RTL with 103 spare groups, then the swap stage; its
+       first sign-off, in parts (fix-s1), passed all but the record and left two mutants alive
+     - +70.2
+     - 0
+     - +40.7 / +13.1
+     - 9
+     - 0
+     - 22,577
+     - 54,371
+     - 015
+   * - fix1g-r1
+     - the 1 GHz grade the same way with 103 groups
+     - +38.8
+     - 0
+     - +39.0 / +13.4
+     - 7
+     - 0
+     - 22,572
+     - 55,052
+     - 015
+   * - signoff-fix-r30
+     - r30: make signoff from a clean checkout of ec16548, the same DEFs; whole sign-off of mre_slice_fix,
+       PASS
+     - +70.2
+     - 0
+     - +40.7 / +13.1
+     - -
+     - -
+     - 22,577
+     - 54,371
+     - 015
+   * - signoff-1g-fix-r30
+     - whole sign-off of mre_slice_1g_fix in the same run, PASS
+     - +38.8
+     - 0
+     - +39.0 / +13.4
+     - -
+     - -
+     - 22,572
+     - 55,052
+     - 015
 
 An overflow "over reserve" counts tracks beyond the capacity that the router's layer adjustments leave,
 with real tracks still free on every such edge.

@@ -62,6 +62,27 @@ mre_slice_1g_eco2,setup_slack_ns,0.03199
 mre_slice_1g_eco2,synth_cells,34525
 mre_slice_1g_eco2,timed_endpoints,32870
 mre_slice_1g_eco2,wire_length_um,721232
+mre_slice_1g_fix,bench_cycles,15764
+mre_slice_1g_fix,bench_egress_gbps,512
+mre_slice_1g_fix,bench_idle_end_ns,21849.5
+mre_slice_1g_fix,bench_idle_start_ns,9849.5
+mre_slice_1g_fix,bench_ingress_gbps,512
+mre_slice_1g_fix,bench_lone_cell_latency_cycles,16
+mre_slice_1g_fix,bench_workload_end_ns,13123.5
+mre_slice_1g_fix,bench_workload_start_ns,9124.3
+mre_slice_1g_fix,cell_area_um2,7758.15
+mre_slice_1g_fix,core_area_um2,42719.4
+mre_slice_1g_fix,die_area_um2,43635.4
+mre_slice_1g_fix,excepted_endpoints,328
+mre_slice_1g_fix,exceptions,10
+mre_slice_1g_fix,hold_slack_ns,0.013409
+mre_slice_1g_fix,max_delays_ns,11
+mre_slice_1g_fix,period_ns,1
+mre_slice_1g_fix,power_mw,95.9794
+mre_slice_1g_fix,setup_slack_ns,0.038774
+mre_slice_1g_fix,synth_cells,34951
+mre_slice_1g_fix,timed_endpoints,33302
+mre_slice_1g_fix,wire_length_um,725757
 mre_slice_1g_lp,bench_cycles,15764
 mre_slice_1g_lp,bench_egress_gbps,512
 mre_slice_1g_lp,bench_idle_end_ns,21705.5
@@ -146,6 +167,27 @@ mre_slice_eco2,setup_slack_ns,0.059406
 mre_slice_eco2,synth_cells,34296
 mre_slice_eco2,timed_endpoints,32870
 mre_slice_eco2,wire_length_um,697181
+mre_slice_fix,bench_cycles,14990
+mre_slice_fix,bench_egress_gbps,460.8
+mre_slice_fix,bench_idle_end_ns,23208.2
+mre_slice_fix,bench_idle_start_ns,9876.2
+mre_slice_fix,bench_ingress_gbps,460.8
+mre_slice_fix,bench_lone_cell_latency_cycles,16
+mre_slice_fix,bench_workload_end_ns,13909.2
+mre_slice_fix,bench_workload_start_ns,9465.2
+mre_slice_fix,cell_area_um2,7762.96
+mre_slice_fix,core_area_um2,42719.4
+mre_slice_fix,die_area_um2,43635.4
+mre_slice_fix,excepted_endpoints,328
+mre_slice_fix,exceptions,10
+mre_slice_fix,hold_slack_ns,0.013109
+mre_slice_fix,max_delays_ns,11.111
+mre_slice_fix,period_ns,1.111
+mre_slice_fix,power_mw,87.3466
+mre_slice_fix,setup_slack_ns,0.070173
+mre_slice_fix,synth_cells,35071
+mre_slice_fix,timed_endpoints,33302
+mre_slice_fix,wire_length_um,706581
 mre_slice_lp,bench_cycles,14990
 mre_slice_lp,bench_egress_gbps,460.8
 mre_slice_lp,bench_idle_end_ns,23081.6
