@@ -609,6 +609,20 @@ unchanged and stay read-only. Software that never writes ``STATUS`` runs unchang
 ``STATUS`` and relied on the error response must be changed, because such a write now ends without an
 error.
 
+Release 1.5
+-----------
+
+Release 1.5 mends four faults of the RTL (``doc/releases.rst``, Release 1.5), and both grades are laid out
+anew from the mended RTL with spare cells and the swap stage, as the bases of release 1.4 were. The
+footprint is unchanged against the released slot, so the parent changes nothing in the slot or its
+wiring. The parent must read the new timing views and time the slot again with them, and must load its
+scan patterns again from the netlist view of release 1.5, because the chains are stitched anew.
+
+For software, a branch that is owed at a queue head while its link is disabled is dropped and counted
+in ``DROP_LINK_DISABLED`` within 256 ``clk`` cycles, even if ``LINK_EN`` enables the link again before
+the drop (interface document, Order). Software that disables a link only briefly must expect such drops.
+The other three mends change no register or port.
+
 Known limits
 ------------
 
