@@ -381,6 +381,13 @@ and those of the released slot have r29's:
 The layout picture ``doc/layout_fix.png`` (and ``doc/layout_1g_fix.png``) was drawn by ``make
 fix_pictures`` from fix-r1's DEFs, which are r30's.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 5d210a7 with an empty ``HOME`` and nothing beside it ran from 07:26:00 to 07:46:50, 20 min 50 s, and ended ``ci: 36 passed, 0 failed``. The five new
+steps are the function checks of both release 1.5 configurations, ``fix_bench``, ``fix_bench_bad``,
+``fix_gating_idle`` and ``fix_gating_idle_bad``.
+
 What went unchecked
 -------------------
 
